@@ -1,0 +1,90 @@
+.. ===========================================================================
+.. design_review.rst : review findings and the tests that cover them
+.. ===========================================================================
+
+==================================
+Defect detection engine: review
+==================================
+
+1 Findings on the plan
+======================
+
+The plan was reviewed by reading it against the requirements, before any
+design work. Each finding below was shown with a concrete case, and the plan
+was changed before the RTL was written. The table gives the case, its
+severity, the fix and the testbench run or script that covers it. Runs are
+named as in the testbench (``+case=NAME``).
+
+.. table:: Review findings
+
+   ====  ========  ===============================================  ===============================================  ==================================
+   Item  Severity  Failing case                                     Fix                                              Covered by
+   ====  ========  ===============================================  ===============================================  ==================================
+   R1    high      The late change reads ``u_ref`` at shift time,   The replacement is made on the ``u_raw`` write   ECO testbench run (saturated
+                   but the next stack's frame 0 rewrites each       data from the reference row that the             pixels in a stack's last frame,
+                   reference word about 19 cycles before the last   correlator already holds. The flag bit and a     next stack at once); not built
+                   frame's shift pass reads it.                     register stage on the write data are in the      yet, the ECO follows sign-off
+                                                                    frozen design.
+   R2    high      Frame 0 writes ``u_ref`` in every slot A, so     Rows 0 and 1 are read in ``u_ref`` slot B        ``tests/loop_latency``, every
+                   frame 1's reference rows 0 and 1 arrive about    during frame 0's last row.                       frame of a stack, frame 1
+                   36 cycles late and the loop takes about 63.                                                       included
+   R3    high      With stacks of 1 or 15 frames, a stack's last    The raw buffer follows the parity of a frame     ``stack1``, ``stack15``
+                   frame and the next frame 0 use the same raw      counter that only reset clears.
+                   buffer, and the write overtakes the shift pass.
+   R4    high      The kit's SRAM model ORs a write into the old    Simulation uses the project's own model, in      every run (stack-to-stack
+                   word, so frame 0 could never clear ``u_sum``.    which a write replaces the word.                 overwrite of ``u_sum``);
+                                                                                                                     ``workload``
+   R5    medium    A tile with a feature along one axis only gives  A determinant at or below a*b/16 is singular,    ``clamp_singular``; model test
+                   a near-zero or negative determinant and a full   gives zero offset and counts an event.           of the review's example
+                   2-pixel shift.
+   R6    medium    A closed clock gate blocks the synchronous       Every clock gate is open while its domain's      four-state reset simulation
+                   reset of its registers, so outputs stay unknown  reset is asserted. Reset lengths cover the       (planned with the first full
+                   after reset.                                     synchronizer, lane register, gate and an edge.   pass); ``rst_core``, ``rst_both``
+   R7    high      Queue SRAMs turned R90 put all 139 pins on one   ``u_queue0`` and ``u_queue1`` stand upright      floorplan check in CI (macro
+                   horizontal M4 band that the router cannot        (R0 and MY) with pin edges facing.               orientation); top detailed route
+                   reach.                                                                                            (first full pass)
+   R8    medium    The clock path from the southwest port to the    The trunk runs on M6 and M7, the latest arrival  flat timing script (first full
+                   farthest lane sink, repeated on lower layers,    is planned at 450 ps, and port budgets count     pass)
+                   comes close to the 600 ps insertion limit.       from the mean clock arrival.
+   R9    low       The plan's own figures give 52.7%, not 54%.      The outline follows from the first synthesized   utilization and aspect check
+                                                                    area A as width sqrt(2A / 0.54).                 on the placed lane
+   R10   low       The taps have no ready signal, so the            The figure is printed only over stacks that      ``workload``
+                   throughput figure is met even when a lane        match the model with no drop, and the run
+                   corrupts its sums.                               fails otherwise.
+   R11   low       The first shift read could wait up to three      The raw buffers' slots are fixed by a free-      ``tests/loop_latency``
+                   cycles for its raw-buffer slot.                  running toggle, and the first two source rows
+                                                                    of a pass may use either slot.
+   ====  ========  ===============================================  ===============================================  ==================================
+
+2 Cases from a second reading
+=============================
+
+A second reading of the plan gave the cases below. Each was settled in the
+specification before the RTL was written.
+
+.. table:: Cases from the second reading
+
+   ====  ========  ===============================================  ===============================================  ==================================
+   Item  Severity  Failing case                                     Fix                                              Covered by
+   ====  ========  ===============================================  ===============================================  ==================================
+   S1    high      After a core reset in mid-stack, the count       ``tap_first`` marks frame 0 of a stack. After    ``rst_core``, ``boundaries``
+                   restarts at the next tile, and every later       reset or enable, pixels are discarded until it
+                   stack mixes two regions.                         arrives; stream errors are counted.
+   S2    high      A single reset of one clock domain makes a       Four-phase handshake with held, unreset address  ``rst_core``, ``rst_apb``,
+                   toggle handshake issue a write of zero, or       and data; after a core reset the core half       ``rst_both``
+                   loses the acknowledge and hangs APB.             answers an unseen request with an error; the
+                                                                    APB half reports errors while the core is in
+                                                                    reset.
+   S3    high      A trailer timed by the sequencer overtakes       Each lane sends an end-of-stack mark through     ``boundaries``, ``queue_full``
+                   candidates still waiting in the lane FIFOs.      its FIFO (one entry reserved); the merger waits
+                                                                    for all four marks before the trailer.
+   S4    high      A full queue drops a trailer, so the receiver    The last queue entry is reserved for trailers;   ``queue_full``
+                   joins two stacks.                                a trailer that still finds it full waits and
+                                                                    later trailers merge into it with the stack
+                                                                    range and counts.
+   S5    medium    Configuration written between stacks applies     One snapshot at each stack's frame 0 is carried  ``config_change``
+                   to the previous stack's filter pass, and a       to that stack's filter pass; later writes apply
+                   change of the frame count can lose a trailer.    from the next stack.
+   S6    medium    A defect in the overlap of two stripes is        Each lane reports local columns 2 to 29 only,    ``boundaries``
+                   reported by both lanes.                          lane 0 also 0 and 1, lane 3 also 30 and 31.
+   ====  ========  ===============================================  ===============================================  ==================================

@@ -1,0 +1,340 @@
+.. ===========================================================================
+.. specification.rst : design specification of the detection engine
+.. ===========================================================================
+
+==========================================
+Defect detection engine: specification
+==========================================
+
+1 Design
+========
+
+The engine is the image processor behind the dark-field camera of an EUV
+mask-blank inspector. It is built in ASAP7 and runs at 800 MHz (1.25 ns) at
+the SS corner (0.63 V, 100 C). Four tap streams of 12-bit pixels enter on the
+west edge, one pixel per cycle each, in lockstep. Each stream is a 32-column
+stripe that overlaps its neighbours by four columns, so the four stripes
+cover 116 columns. A tile is one 32 x 32 frame of one stripe. A stack is 1
+to 16 frames of the same region, and the next stack may follow with no idle
+cycle.
+
+Each lane corrects a frame with its flat-field table, correlates it with the
+stack's first frame, shifts it by the registration result and adds it to the
+running sum. On the stack's last frame the sum streams through the matched
+filter, and peaks above the threshold leave as candidates. The top turns the
+four lanes' correlation sums into one shift per frame, sequences stacks,
+merges candidates into a 64-bit valid/ready stream on the east edge and holds
+the APB register bank.
+
+The lane (module ``dde_lane``, level ``lane``) is hardened once and placed
+four times. The top (module ``dde_top``, level ``top``) holds the spine
+logic, two SRAMs and the four lane instances, 22 SRAM macros in all. Ports,
+registers and stream formats are given in the interface specification
+(doc/interface.rst).
+
+2 Clocks, resets and modes
+==========================
+
+.. table:: Clocks and modes
+
+   ===========  ======================================  ========================
+   Name         Kind                                    Value
+   ===========  ======================================  ========================
+   ``clk``      core clock, port at the southwest       1.25 ns in ``func``,
+                corner                                  10 ns in ``shift``
+   ``pclk``     APB clock, asynchronous to ``clk``      10 ns in both modes
+   ``func``     main mode                               ``scan_en`` = 0,
+                                                        ``test_mode`` = 0
+   ``shift``    scan shift                              ``scan_en`` = 1,
+                                                        ``test_mode`` = 1
+   ===========  ======================================  ========================
+
+Setup uncertainty is 40 ps and hold uncertainty 10 ps on every clock in
+every mode. On-chip variation is a 5% derate, early and late, on cells and
+nets, and 10% on the SRAM, which has a typical view only.
+
+``rst_n`` is asserted asynchronously at the top and released through a
+two-stage synchronizer. The top sends it to every lane through one register,
+and the lane registers it once more and uses it as a synchronous reset.
+``presetn`` is asserted asynchronously and released through a two-stage
+synchronizer in the ``pclk`` domain. No ASAP7 scan flip-flop has an
+asynchronous reset, so every other flip-flop has a synchronous reset or none.
+Clock gates (``dde_clock_gate``), SRAMs (``dde_sram_256x64``) and
+synchronizers (``dde_sync``) sit behind wrappers. Every clock gate is open
+while its domain's reset is asserted, so that synchronous resets take effect
+behind it.
+
+3 Arithmetic
+============
+
+The reference model (model/dde_model.py) implements this section bit for
+bit. ``>>`` is an arithmetic shift (floor division by a power of two),
+clamp(v, lo, hi) limits v to [lo, hi], and x, y are the column and row in the
+tile (0 to 31).
+
+3.1 Flat-field correction
+-------------------------
+
+For a raw pixel p (12 bits) with table entry {gain, offset}::
+
+    t = max(p - offset, 0)
+    f = min((t * gain + 256) >> 9, 4095)
+    saturated = (p == 4095)
+
+The corrected pixel f and the saturated flag are stored in the raw buffer as
+{3'b000, saturated, f}. Saturated pixels are counted in ``stat_saturated``.
+
+3.2 Correlator
+--------------
+
+R is the stack's first frame after correction, F the current frame after
+correction. Neighbours outside the tile take the nearest edge pixel::
+
+    Gx = R(min(x+1,31), y) - R(max(x-1,0), y)
+    Gy = R(x, min(y+1,31)) - R(x, max(y-1,0))
+    D  = F(x, y) - R(x, y)
+    gx = Gx >> (13 - G),  gy = Gy >> (13 - G),  d = D >> (13 - G)
+
+with G = ``GRAD_BITS``. The five sums over all 1,024 pixels of the frame are
+``gxx`` = sum gx*gx, ``gyy`` = sum gy*gy, ``gxy`` = sum gx*gy, ``gxd`` = sum
+gx*d and ``gyd`` = sum gy*d, each 2G + 10 bits wide. A lane sends them for
+every frame, frame 0 included.
+
+3.3 Registration solver
+-----------------------
+
+The solver adds the four lanes' sums into A, B, C, P and Q (2G + 12 bits).
+With k the smallest value of 0 or more for which A >> k and B >> k are both
+below 2^15::
+
+    a = A >> k,  b = B >> k,  c = C >> k
+    p = clamp(P >> k, -2^17, 2^17 - 1),  q = clamp(Q >> k, -2^17, 2^17 - 1)
+    det = a*b - c*c
+    nx  = b*p - c*q
+    ny  = a*q - c*p
+
+The frame is singular when 16 * det <= a * b, which takes in a zero or
+negative determinant. For each of n = nx, ny the offset o in 1/16 pixel is::
+
+    m = |n|
+    r = 32                                 if m >= det
+    r = min((floor(64*m / det) + 1) >> 1, 32) otherwise
+    o = -r if n > 0, else r
+
+Frame 0 of a stack and a singular frame get o = 0 in both axes. A singular
+frame other than frame 0 increments ``SINGULAR``. The returned (ox, oy) is
+the read offset of the shifter, so that the shifted frame lines up with R.
+
+3.4 Bilinear shifter
+--------------------
+
+For offset o (ox or oy), the integer part is i = o >> 4 and the fraction
+u = o & 15. With P the corrected pixels of the frame, sx0 = clamp(x + ix, 0,
+31), sx1 = clamp(x + ix + 1, 0, 31), and sy0, sy1 alike::
+
+    O(x, y) = ((16-ux)*(16-uy)*P(sx0,sy0) + ux*(16-uy)*P(sx1,sy0)
+             + (16-ux)*uy*P(sx0,sy1) + ux*uy*P(sx1,sy1) + 128) >> 8
+
+3.5 Accumulator
+---------------
+
+S(x, y) = O(x, y) on frame 0 of a stack, else the stored S(x, y) + O(x, y).
+S is 16 bits and cannot overflow in 16 frames.
+
+3.6 Matched filter
+------------------
+
+On the stack's last frame, S streams through the filter. Outside the tile S
+takes the nearest edge value. With coefficients c0 to c8 (signed 8 bits,
+row by row from the top left)::
+
+    r = sum over j, i in -1..1 of c[3*(j+1) + (i+1)] * S(x+i, y+j)
+    s_b = sum over the same window of S(x+i, y+j)      (background)
+
+The inverse square root of the background uses a table of 48 entries.
+With b = max(s_b, 1) and n its number of bits::
+
+    e  = 2*ceil(n/2) - 6
+    m  = b >> e  if e >= 0,  else b << -e              (16 <= m <= 63)
+    g  = round(65536 / sqrt(m))                        (table, 15 bits)
+    score = clamp((r * g) >> (12 + e/2), -32768, 32767)
+
+The score is r / sqrt(s_b) in units of 1/16.
+
+3.7 Peak detection
+------------------
+
+A pixel is a candidate when its score is above ``THRESHOLD`` (signed), it is
+in a reporting column (interface, section 3.2), its score is above that of
+each in-tile neighbour that comes before it in raster order and at least
+that of each in-tile neighbour after it. A plateau therefore reports one
+peak, its last pixel in raster order.
+
+4 Lane
+======
+
+.. table:: Lane units
+
+   ========================  ======================================================
+   Unit                      Function
+   ========================  ======================================================
+   ``dde_flatfield``         correction and saturation flag (3.1)
+   ``dde_correlator``        gradients, difference and the five sums (3.2)
+   ``dde_shifter``           bilinear shift pass over the previous frame (3.4)
+   ``dde_accumulator``       read-modify-write of the running sum (3.5)
+   ``dde_matched_filter``    filter, inverse square root, threshold, peaks (3.6, 3.7)
+   ``dde_lane_ctrl``         pixel counters, frame roles, SRAM slot schedule
+   ``dde_cand_fifo``         candidate FIFO towards the top, 16 entries
+   ========================  ======================================================
+
+4.1 SRAM slot schedule
+----------------------
+
+Each lane holds five ``fakeram_256x64`` macros (16.72 x 42.0 um, single
+port, 218 ps access). Every macro holds one tile, four pixels of 16 bits a
+word, word w = 8y + x / 4. A free-running toggle, cleared by reset, splits
+the cycles into slot A (toggle 0) and slot B (toggle 1), and each macro is
+accessed at most once per slot.
+
+.. table:: Slot assignment
+
+   ================  ===========================  ======================  =======================
+   Instance          Contents                     Slot A                  Slot B
+   ================  ===========================  ======================  =======================
+   ``u_ff``          flat-field table             read for the incoming   table write
+                                                  frame
+   ``u_ref``         stack's first frame          reference write         look-ahead reads of
+                                                  (frame 0) or            rows 0 and 1 during
+                                                  correlator read         frame 0's last row
+   ``u_raw0``,       alternate frames, pixel      write of the incoming   shifter read of the
+   ``u_raw1``        and flags                    frame                   previous frame
+   ``u_sum``         running sum                  read                    write
+   ================  ===========================  ======================  =======================
+
+The raw buffer is chosen by the parity of a frame counter that only reset
+clears, so that stacks of odd length alternate too. A shift pass reads 264
+words: the first two source rows in slots A and B (its buffer's slot A is
+free then, because the incoming frame writes the other buffer), then one row
+per 32 cycles in slot B. A pass so takes 1,024 cycles, and the next pass
+never waits for it.
+
+4.2 Candidate FIFO
+------------------
+
+The FIFO holds 16 words. A candidate is pushed while fewer than 15 are used,
+and otherwise dropped and counted for its stack. After the last candidate of
+a filter pass the lane pushes an end-of-stack mark, which the reserved entry
+always takes. The top never stalls a lane's FIFO for longer than the other
+lanes' backlog, and a filter pass lasts 1,024 cycles, so one mark at most is
+in a FIFO.
+
+5 Top
+=====
+
+.. table:: Top units
+
+   ========================  ======================================================
+   Unit                      Function
+   ========================  ======================================================
+   ``dde_tap_pipe``          input registers for the four taps, two stages
+   ``dde_stack_seq``         stack start, frame index and role, stack identifier,
+                             configuration snapshot
+   ``dde_reg_solver``        four-lane sums, normalisation, determinant, quotients (3.3)
+   ``dde_cand_merger``       round robin over the lanes, end-of-stack marks,
+                             trailers, 512-entry queue in ``u_queue0`` (even
+                             entries) and ``u_queue1`` (odd), output register
+   ``dde_apb_regs``          register bank, table writes, crossing between ``pclk``
+                             and ``clk``
+   ========================  ======================================================
+
+The merger takes at most one lane word per cycle, round robin over lanes
+whose head is a candidate. A lane whose head is a mark is held there until
+all four heads are marks. It then removes the four marks and writes one
+trailer. Candidates are never stalled by the queue: when it is full they are
+removed and dropped, so the lane FIFOs drain at all times.
+
+6 Registration loop
+===================
+
+The loop runs from the last pixel of frame k at a lane's ``pix_`` input to
+the first read of ``u_raw`` for frame k with its new shift. It takes at most
+30 cycles. Every segment is registered at both ends.
+
+.. table:: Loop budget
+
+   ================================================  ======
+   Segment                                           Cycles
+   ================================================  ======
+   Lane input register, flat-field multiply          4
+   Difference and products (two stages), accumulate  4
+   Lane output register, top input register          2
+   Four-lane sum, normalise, products, determinant   7
+   Two quotients (radix 4), round and clamp          6
+   Top output register, lane input register          2
+   Read address with the new shift, first read       2
+   Slot alignment                                    0 or 1
+   Total                                             27 or 28
+   ================================================  ======
+
+7 Floorplan and clocking
+========================
+
+A lane is about 54% utilized at a width-to-height ratio of 2:1, where
+utilization is standard-cell and macro area over core area. Its outline
+follows from the first synthesized area A as width sqrt(2A / 0.54) and half
+that height. The five macros stand upright in one row along the edge away
+from the spine, paired with their pin edges facing across logic channels,
+because the macro pins are all on one edge on M4 and M4 runs horizontally
+only. The logic band runs along the spine-facing edge, and every lane port
+sits on that edge, clustered at the end that faces the die's centre.
+
+The top is a rectangle about 1.6 times as wide as it is tall. Lane 0 (R0) and
+lane 1 (MY) are placed above the spine, lane 2 (MX) and lane 3 (R180) below
+it. The two lanes of a row are separated by a plain channel of at most 12 um.
+The spine runs west to east in data-flow order: tap registers, stack
+sequencer and solver at the centre beside the lane ports, the merger with
+``u_queue0`` (R0) and ``u_queue1`` (MY), and the APB bank at the east edge.
+Sensor taps enter on the west edge, and candidates and APB leave on the east
+edge.
+
+The core clock enters at the southwest corner. A trunk on M6 and M7 runs
+along the spine to the centre, where the lanes' clock pins and the spine's
+tree branch. Insertion delay is limited to 600 ps to every flop and macro
+pin, with the latest arrival planned at 450 ps, and skew to 100 ps across the
+flat core domain. SRAM clock pins hang on the register tree. Port budgets
+count from the mean clock arrival at the registers. The derivations of the
+outlines, pins and port budgets are in the floorplan notes (doc/floorplan.rst).
+
+8 Power
+=======
+
+Lanes route signals on M1 to M6 and carry their grid on M1, M2, M5 and M6,
+with supply pins on M6. The top routes signals on M1 to M7 and adds an M8
+and M9 mesh, fed from bump sites on a 50 um grid for each rail, which joins
+the lanes' M6 pins and the spine's grid. Static IR drop is limited to 3% per
+rail in all, shared as 1.0% in the lane and 2.0% at the top, with 2.0 mW
+assumed per SRAM.
+
+9 Scan
+======
+
+Every flip-flop but the reset synchronizers is a scan flip-flop (``SDFH``,
+whose inverting output inverts the chain). Each level has its own chains,
+one clock per chain, stitched by placement. No chain ends on a
+synchronizer's first stage. The lane has two chains on ``scan_in[1:0]`` and
+``scan_out[1:0]``, which the top brings to its ports ``scan_in[2i+1:2i]`` and
+``scan_out[2i+1:2i]`` for lane i. The top's own chains are chain 8 (``clk``)
+and chain 9 (``pclk``). Shift runs both clocks at 10 ns.
+
+10 Verification
+===============
+
+The reference model (model/dde_model.py) implements section 3 and the
+engine's stream, configuration, reset and candidate rules bit for bit. The
+case generator (model/gen_cases.py) writes each testbench run's stimulus,
+events and expected words under tests/cases/, and the testbench
+(tb/dde_tb.sv) drives the top's ports from them and checks every candidate
+stream word and register read. The runs are listed in model/cases.rst. The
+registration loop is measured on every frame of a stack by
+tests/loop_latency, and the floorplan and scan plan are checked on the placed
+design by scripts/check_floorplan.

@@ -168,7 +168,7 @@ A pixel is a candidate when its score is above ``THRESHOLD`` (signed), it is
 in a reporting column (interface, section 3.2), its score is above that of
 each in-tile neighbour that comes before it in raster order and at least
 that of each in-tile neighbour after it. A plateau therefore reports one
-peak, its last pixel in raster order.
+peak, its first pixel in raster order.
 
 4 Lane
 ======
@@ -204,8 +204,9 @@ accessed at most once per slot.
    ``u_ff``          flat-field table             read for the incoming   table write
                                                   frame
    ``u_ref``         stack's first frame          reference write         look-ahead reads of
-                                                  (frame 0) or            rows 0 and 1 during
-                                                  correlator read         frame 0's last row
+                                                  (frame 0) or            words 0 to 9 (rows 0
+                                                  correlator read         and 1) from frame 0's
+                                                                          last row on
    ``u_raw0``,       alternate frames, pixel      write of the incoming   shifter read of the
    ``u_raw1``        and flags                    frame                   previous frame
    ``u_sum``         running sum                  read                    write

@@ -103,7 +103,7 @@ bits read 0 and ignore writes. An address not in the table completes with
    0x020    ``FF_DATA_HI``    WO    \-            [31:0] bits 63:32; the write starts the table write
    0x024    ``STATUS``        RO    0x0000_0002   [0] stack in progress, [1] queue empty,
                                                   [2] trailer pending
-   0x028    ``QUEUE_LEVEL``   RO    0x0000_0000   [9:0] entries in the candidate queue
+   0x028    ``QUEUE_LEVEL``   RO    0x0000_0000   [9:0] words admitted and not yet sent
    0x02C    ``STACKS``        RC    0x0000_0000   [15:0] trailers written
    0x030    ``SINGULAR``      RC    0x0000_0000   [15:0] singular registrations
    0x034    ``DROPPED``       RC    0x0000_0000   [15:0] candidates dropped, lanes and queue

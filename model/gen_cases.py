@@ -332,7 +332,7 @@ def case_queue_full():
     case = Case("queue_full", 106, "queue fills with cand_ready low, trailers merge", "+test=queue_full +drops")
     case.start(random_table(case.rng), 2, threshold=0, ready=1)
     for index in range(10):
-        if index == 6:
+        if index == 8:
             case.ready_mode(2)
         case.stack(Scene(case.rng, wavelength=(4.0, 8.0)), 2)
     case.finish([model.SYNC_ERRORS, model.STATUS, model.QUEUE_LEVEL], exact=False)

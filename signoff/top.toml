@@ -1,0 +1,22 @@
+# ============================================================================
+# top.toml : sign-off configuration of the engine's top level
+# ============================================================================
+include = "signoff/top.limits.toml"
+design = "designs/top.json"
+
+[files]
+synth = "build/top/1_synth.v"
+odb   = "build/top/6_final.odb"
+gds   = "build/top/6_final.gds"
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/sim/fakeram_256x64.v"]
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/top_shift.sdc"]

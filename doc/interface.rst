@@ -114,7 +114,8 @@ bits read 0 and ignore writes. An address not in the table completes with
    0x048    ``SATURATED3``    RC    0x0000_0000   [15:0] lane 3
    =======  ================  ====  ============  ===============================================
 
-RC registers are counters that stop at 0xFFFF. A write of any value clears
+An access that completes with ``apb_pslverr`` = 1 returns ``apb_prdata`` =
+0. RC registers are counters that stop at 0xFFFF. A write of any value clears
 them. A write to an RO register, or a read of ``FF_DATA_HI``, completes
 without error and has no effect (the read returns 0).
 

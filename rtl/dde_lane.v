@@ -257,8 +257,17 @@ module dde_lane #(
     end
 
     always @(posedge clk) begin
-        if (corrected_valid & ~(&corrected_column[1:0]))
-            write_collect[16*corrected_column[1:0] +: 16] <= corrected_entry;
+        // Each entry has its own select rather than an indexed part-select,
+        // because Verilator misreads the Yosys read-back of that write.
+        if (corrected_valid) begin
+            case (corrected_column[1:0])
+                2'd0:    write_collect[15:0]  <= corrected_entry;
+                2'd1:    write_collect[31:16] <= corrected_entry;
+                2'd2:    write_collect[47:32] <= corrected_entry;
+                default: ;
+            endcase
+        end
+
         if (word_done) begin
             write_data      <= {corrected_entry, write_collect};
             write_address   <= {corrected_row, corrected_column[4:2]};

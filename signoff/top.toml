@@ -20,3 +20,7 @@ sdc  = ["constraints/top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/top_shift.sdc"]
+
+[[mutants.keep]]
+module = "dde_clock_gate"
+reason = "its latch must open on the low phase of the clock as written, which a netlist read back without that order does not keep"

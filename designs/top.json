@@ -79,7 +79,8 @@
   "spec": "doc/specification.rst",
   "model": "model/dde_model.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "dde_lane"
   ],
   "platform": "asap7",
   "flow": {

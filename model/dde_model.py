@@ -4,6 +4,8 @@
 # ============================================================================
 
 import math
+import pathlib
+import re
 import sys
 
 # ----------------------------------------------------------------------------
@@ -14,7 +16,8 @@ TILE = 32
 PIXELS = TILE * TILE
 LANES = 4
 STRIPE_STEP = 28
-GRAD_BITS = 10
+GRAD_BITS = int(re.search(r"`define\s+DDE_GRAD_BITS\s+(\d+)",
+                          (pathlib.Path(__file__).resolve().parent.parent / "rtl" / "dde_defs.vh").read_text()).group(1))
 
 QUEUE_DEPTH = 512
 COUNT_MAX = 0xFFFF
@@ -29,6 +32,10 @@ LINE_AFTER_DRAIN = 0xFFFFF
 APB_CYCLES_MAX = 200
 DRAIN_CYCLES = 3000
 PCLK_TO_CLK = 8
+
+# Event kind of an APB read made inside a core reset, which must end with
+# apb_pslverr = 1 and apb_prdata = 0 before the reset ends.
+REFUSED_READ = 7
 
 # ----------------------------------------------------------------------------
 # Register map
@@ -50,6 +57,7 @@ SINGULAR = 0x030
 DROPPED = 0x034
 SYNC_ERRORS = 0x038
 SATURATED0 = 0x03C
+LAST_REGISTER = 0x048
 
 REGISTER_RESET = {
     CTRL: 0x0,
@@ -377,6 +385,7 @@ class StackResult:
     def __init__(self):
         self.peaks = [[] for _ in range(LANES)]
         self.shifts = []
+        self.totals = []
         self.singular = 0
 
 
@@ -396,6 +405,7 @@ def process_stack(frames, coef, threshold, sum_buffers, grad_bits=GRAD_BITS):
         elif singular:
             result.singular += 1
         result.shifts.append((ox, oy, singular and index > 0))
+        result.totals.append(totals)
 
         for lane in range(LANES):
             shifted = shift_frame(frame[lane], ox, oy)
@@ -515,7 +525,9 @@ class Engine:
             return (1 if self.stack is not None else 0) | 2
         if address in (QUEUE_LEVEL, FF_DATA_HI):
             return 0
-        raise ModelError("read of unmapped address 0x%03X" % address)
+        if LAST_REGISTER < address < 0x1000 and address % 4 == 0:
+            return 0
+        raise ModelError("read of address 0x%03X" % address)
 
     # Stream
 
@@ -577,7 +589,7 @@ class Engine:
         words.append(trailer_word(stack.ident, stack.ident, len(words), 0, stack.frames))
         self.stacks.append({"ident": stack.ident, "start": stack.start, "end": line,
                             "free": free, "words": words, "peaks": result.peaks,
-                            "shifts": result.shifts})
+                            "shifts": result.shifts, "totals": result.totals})
 
     # Event timing
 
@@ -591,8 +603,11 @@ class Engine:
         self.table_windows = {}
         self.snapshot_windows = {}
         busy = 0
+        core_reset = None
         for index, (kind, line, address, data) in enumerate(events):
             if line == 0 or line == LINE_AFTER_DRAIN:
+                if kind == REFUSED_READ:
+                    raise ModelError("refused read at line %d lies outside a core reset" % line)
                 continue
             if kind in (1, 2):
                 end = max(line, busy) + APB_CYCLES_MAX
@@ -603,7 +618,20 @@ class Engine:
                     self.snapshot_windows[index] = (line, end + 100)
             elif kind in (3, 4, 5):
                 # A reset ends the access in flight, with an error or aborted.
+                if kind != 4:
+                    core_reset = (line, line + (data & 0xFFFF), busy)
                 busy = line + self.reset_cycles(kind, data)
+            elif kind == REFUSED_READ:
+                # The whole access, from its line or the end of the one
+                # before, must lie inside one core reset.
+                if core_reset is None:
+                    raise ModelError("refused read at line %d lies outside a core reset" % line)
+                start, end, before = core_reset
+                finish = max(line, before) + APB_CYCLES_MAX
+                if not start < line or finish > end:
+                    raise ModelError("refused read at line %d may leave the core reset %d to %d"
+                                     % (line, start, end))
+                core_reset = (start, end, finish)
 
     @staticmethod
     def reset_cycles(kind, data):

@@ -21,6 +21,9 @@ DETECT_COEF = [-1, -1, -1, -1, 8, -1, -1, -1, -1]
 CROSS_COEF = [0, -1, 0, -1, 4, -1, 0, -1, 0]
 DETECT_THRESHOLD = 150
 
+STACK1_COUNT = 136
+LONG_RESET = 300
+
 
 # ----------------------------------------------------------------------------
 # Scenes
@@ -151,6 +154,9 @@ class Case:
     def read(self, address, line=LINE_AFTER_DRAIN):
         self.events.append([2, line, address, None])
 
+    def refused_read(self, address, line):
+        self.events.append([model.REFUSED_READ, line, address, 0])
+
     def core_reset(self, cycles, line=None):
         self.events.append([3, self.line if line is None else line, 0, cycles])
 
@@ -270,11 +276,20 @@ def case_workload():
 
 
 def case_stack1():
-    case = Case("stack1", 102, "1-frame stacks back to back")
+    case = Case("stack1", 102, "1-frame stacks back to back, identifiers past 127")
     case.start(random_table(case.rng), 1)
-    for _ in range(8):
-        case.stack(Scene(case.rng), 1)
-    return case.finish(STANDARD_READS)
+    for _ in range(STACK1_COUNT):
+        scene = Scene(case.rng, waves=3, defects=3)
+        scene.add_defect(case.rng.uniform(60.0, 83.0), case.rng.uniform(3.0, 28.0), 350.0)
+        case.stack(scene, 1)
+    case.finish(STANDARD_READS)
+
+    # Lane 2 must report in stacks whose identifier has bit 7 set.
+    late = [word for word in case.expected if word >> 62 == 1
+            and model.decode_word(word)["lane"] == 2 and model.decode_word(word)["stack"] >= 128]
+    if len(late) < 4:
+        raise model.ModelError("stack1: %d lane 2 candidates in stacks 128 and later" % len(late))
+    return case
 
 
 def case_stack15():
@@ -287,7 +302,7 @@ def case_stack15():
 
 
 def case_clamp_singular():
-    case = Case("clamp_singular", 104, "offsets clamped at 32 in both axes and signs, singular frames")
+    case = Case("clamp_singular", 104, "offsets clamped at 32 in both axes and signs, singular frames, clean blanks")
     case.start(random_table(case.rng, columns_only=True), 4)
     smooth = dict(wavelength=(24.0, 40.0), amplitude=(150.0, 250.0), defects=2)
     case.stack(Scene(case.rng, **smooth), 4, noise=2.0,
@@ -296,6 +311,15 @@ def case_clamp_singular():
                shifts=[(0, 0), (-3.5, 3.5), (2.5, -0.2), (-0.2, 2.8)])
     lines = Scene(case.rng, wavelength=(5.0, 12.0), amplitude=(80.0, 150.0), defects=0, columns_only=True)
     case.stack(lines, 4, noise=0.0, shifts=[(0, 0), (0.4, 0), (-0.7, 0), (1.2, 0)])
+
+    # A clean blank with two broad defects gives small gradient sums, so
+    # that the determinant is small and every product bit moves the offset.
+    for _ in range(4):
+        blank = Scene(case.rng, waves=0, defects=0)
+        for _ in range(2):
+            blank.add_defect(case.rng.uniform(4.0, WIDTH - 5.0), case.rng.uniform(4.0, 27.0),
+                             case.rng.uniform(200.0, 300.0), 1.5)
+        case.stack(blank, 4, drift=1.0, noise=0.0)
     case.finish(STANDARD_READS)
     shifts = [(ox, oy) for _, index, ox, oy, _ in case.engine.frame_log if index > 0]
     for axis in (0, 1):
@@ -304,6 +328,11 @@ def case_clamp_singular():
                 raise model.ModelError("clamp_singular: no offset %d in axis %d" % (value, axis))
     if case.engine.counters[model.SINGULAR] < 3:
         raise model.ModelError("clamp_singular: line stack is not singular")
+    for record in case.records[-4:]:
+        for (ox, oy, singular), totals in list(zip(record["shifts"], record["totals"]))[1:]:
+            if singular or max(abs(ox), abs(oy)) >= 32 or totals[0] + totals[1] >= 1 << (2 * model.GRAD_BITS - 4):
+                raise model.ModelError("clamp_singular: blank stack %d registers with sums %s, offset %d, %d"
+                                       % (record["ident"], totals, ox, oy))
     return case
 
 
@@ -391,6 +420,15 @@ def case_rst_core():
     case.configure(2, line=reset_line + 8)
     case.read(model.CTRL, reset_line + 8)
     case.read(model.STACKS, reset_line + 8)
+
+    # Long reset while the broken stack streams on. The read before it
+    # leaves non-zero read data behind, which the refused read must clear.
+    long_line = reset_line + 4000
+    case.read(model.FRAMES, long_line - 400)
+    case.core_reset(LONG_RESET, long_line)
+    case.refused_read(model.FRAMES, long_line + 20)
+    case.configure(2, line=long_line + LONG_RESET)
+    case.read(model.FRAMES, long_line + LONG_RESET)
     case.stack(Scene(case.rng), 16)
     case.stack(Scene(case.rng), 2)
     case.stack(Scene(case.rng), 2)
@@ -398,6 +436,9 @@ def case_rst_core():
     idents = [model.decode_word(word)["last"] for word in case.expected if word >> 62 == 2]
     if idents != [0, 0, 1]:
         raise model.ModelError("rst_core: stack identifiers %s" % idents)
+    before = next(event for event in case.events if event[0] == 2 and event[1] == long_line - 400)
+    if before[3] == 0:
+        raise model.ModelError("rst_core: the read before the long reset returns 0")
     return case
 
 
@@ -483,6 +524,26 @@ def dense_rows(scene):
         scene.add_defect(x, 28, 600.0, 0.45)
 
 
+def dark_image():
+    """Dark region with faint single-pixel dots in every lane and a bright lane 3 corner.
+
+    Two identical frames double every value. The dots then give a 3 x 3
+    background of 4 to 14, and the corner puts (31, 30) and (31, 31) of
+    lane 3 both above the threshold.
+    """
+    image = [[0] * WIDTH for _ in range(model.TILE)]
+    for lane in range(model.LANES):
+        for n, value in enumerate((2, 3, 4, 5, 6, 7)):
+            image[6 + 3 * n][model.STRIPE_STEP * lane + 4 + 4 * n] = value
+    image[30][WIDTH - 1] = 100
+    image[31][WIDTH - 1] = 100
+    return image
+
+
+def window_background(sums, column, row):
+    return sum(sums[k] for k in model.WINDOW[model.TILE * row + column])
+
+
 def case_boundaries():
     case = Case("boundaries", 112, "dense last rows, overlap column, tap_first errors, ENABLE off and on")
     case.start(random_table(case.rng), 2)
@@ -506,7 +567,27 @@ def case_boundaries():
     case.write(model.CTRL, 1, start + 1000)
     case.stack(Scene(case.rng), 2)
     case.stack(Scene(case.rng), 2)
-    case.finish(STANDARD_READS)
+
+    dark = dark_image()
+    case.frame(dark, True)
+    case.frame(dark, False)
+
+    # Unmapped reads after reads of non-zero registers
+    case.finish([model.STACKS, model.SINGULAR, model.DROPPED, model.SYNC_ERRORS, model.LAST_REGISTER + 4,
+                 model.STATUS, 0xFFC, model.QUEUE_LEVEL])
+
+    # The dark stack is the last, so the model's sums are still its own.
+    sums = case.engine.sum_buffers
+    record = case.records[-1]
+    for lane in range(model.LANES):
+        faint = [peak for peak in record["peaks"][lane] if 4 <= window_background(sums[lane], *peak[:2]) <= 15]
+        if len(faint) < 4:
+            raise model.ModelError("boundaries: lane %d has %d peaks on a background of 4 to 15"
+                                   % (lane, len(faint)))
+    scores = model.filter_scores(sums[3], DETECT_COEF)
+    corner = [scores[model.TILE * row + 31] for row in (30, 31)]
+    if min(corner) <= DETECT_THRESHOLD or [peak[:2] for peak in record["peaks"][3][-1:]] != [(31, 30)]:
+        raise model.ModelError("boundaries: lane 3 corner scores %s, peaks %s" % (corner, record["peaks"][3]))
     reported = [(word >> 45) & 0x7F for word in case.expected[:case.expected.index(
         next(w for w in case.expected if w >> 62 == 2))]]
     for column in (29, 58):

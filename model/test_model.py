@@ -224,6 +224,27 @@ class Engine(unittest.TestCase):
         rows = [model.decode_word(w)["row"] for w in expected if w >> 62 == 1]
         self.assertEqual(rows, [9, 9, 9, 9, 9, 9, 9, 9, 9, 9, 9, 9])
 
+    def test_refused_read_window(self):
+        idle = [0] * 2000
+        reset = (3, 500, 0, 300)
+        end = (0, 0, 0, 0)
+        _, reads, _ = model.Engine().run(idle, [reset, (model.REFUSED_READ, 520, model.FRAMES, 0), end])
+        self.assertEqual(reads, [])
+        for events in ([reset, (model.REFUSED_READ, 700, model.FRAMES, 0), end],
+                       [reset, (model.REFUSED_READ, 500, model.FRAMES, 0), end],
+                       [(2, 450, model.CTRL, 0), reset, (model.REFUSED_READ, 510, model.FRAMES, 0), end],
+                       [(4, 500, 0, 40), (model.REFUSED_READ, 520, model.FRAMES, 0), end],
+                       [reset, (model.REFUSED_READ, model.LINE_AFTER_DRAIN, model.FRAMES, 0), end]):
+            with self.assertRaises(model.ModelError):
+                model.Engine().run(idle, events)
+
+    def test_unmapped_read(self):
+        engine = model.Engine()
+        self.assertEqual(engine.read(model.LAST_REGISTER + 4), 0)
+        self.assertEqual(engine.read(0xFFC), 0)
+        with self.assertRaises(model.ModelError):
+            engine.read(0x041)
+
 
 if __name__ == "__main__":
     unittest.main()

@@ -2,4 +2,4 @@
 // dde_defs.vh : design-wide sizing constants
 // ============================================================================
 
-`define DDE_GRAD_BITS 10
+`define DDE_GRAD_BITS 8

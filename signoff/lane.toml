@@ -5,9 +5,9 @@ include = "signoff/lane.limits.toml"
 design = "designs/lane.json"
 
 [files]
-synth = "build/lane/1_synth.v"
-odb   = "build/lane/6_final.odb"
-gds   = "build/lane/6_final.gds"
+synth = "build/flow/lane/1_synth.v"
+odb   = "build/flow/lane/6_final.odb"
+gds   = "build/flow/lane/6_final.gds"
 
 [[macro]]
 name  = "fakeram_256x64"
@@ -20,3 +20,13 @@ sdc  = ["constraints/lane_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/lane_shift.sdc"]
+
+# Lane port budgets: the lane keeps 40% of the period on its side of every
+# port path, so 60% lies outside it (doc/floorplan.rst)
+[[timing.port]]
+name       = "*"
+modes      = ["func", "shift"]
+input_pct  = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 5.0

@@ -5,13 +5,20 @@ include = "signoff/top.limits.toml"
 design = "designs/top.json"
 
 [files]
-synth = "build/top/1_synth.v"
-odb   = "build/top/6_final.odb"
-gds   = "build/top/6_final.gds"
+synth = "build/flow/top/1_synth.v"
+odb   = "build/flow/top/6_final.odb"
+gds   = "build/flow/top/6_final.gds"
 
 [[macro]]
 name  = "fakeram_256x64"
 model = ["rtl/sim/fakeram_256x64.v"]
+
+# Lane partition, by the views that its own flow writes
+[[macro]]
+name = "dde_lane"
+lef  = "build/flow/lane/dde_lane.lef"
+gds  = "build/flow/lane/6_final.gds"
+lib  = { slow = "build/flow/lane/dde_lane_slow.lib", typical = "build/flow/lane/dde_lane_typical.lib", fast = "build/flow/lane/dde_lane_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -18,6 +18,7 @@ module dde_tb;
     localparam int          LAST_REGISTER  = 'h048;
     localparam logic [63:0] FREE_STACK     = 64'hFFFF_FFFF_FFFF_FFFF;
     localparam int          COUNT_MAX      = 1023;
+    localparam logic [3:0]  REFUSED_READ   = 4'd7;
 
     localparam int          START_CLK      = 16;
     localparam int          START_PCLK     = 4;
@@ -285,8 +286,10 @@ module dde_tb;
             line = events[i][63:44];
             if (kind == 4'd0)
                 event_count = i;
-            else if (kind > 4'd6)
+            else if (kind > REFUSED_READ)
                 fatal($sformatf("events.hex line %0d has kind %0d", i + 1, kind));
+            else if (kind == REFUSED_READ && line == LINE_AFTER)
+                fatal($sformatf("events.hex line %0d: a refused read needs a line inside a core reset", i + 1));
             else if (line != LINE_AFTER && line >= stim_count)
                 fatal($sformatf("events.hex line %0d waits for stimulus line %0d of %0d", i + 1, line, stim_count));
         end
@@ -825,6 +828,7 @@ module dde_tb;
         bit          aborted;
         bit          overlapped;
         bit          mapped;
+        int          core_resets_start;
 
         wait (reset_done);
         for (int index = 0; index < event_count; index++) begin
@@ -832,16 +836,32 @@ module dde_tb;
             line    = events[index][63:44];
             address = events[index][43:32];
             data    = events[index][31:0];
-            if (kind == 4'd1 || kind == 4'd2) begin
+            if (kind == 4'd1 || kind == 4'd2 || kind == REFUSED_READ) begin
                 if (line != 0)
                     setup_done = 1'b1;
                 wait_line(line);
+                core_resets_start = core_resets;
+                if (kind == REFUSED_READ && rst_n !== 1'b0)
+                    fail($sformatf("refused read of 0x%03h (event %0d) cannot start, rst_n is not asserted",
+                                   address, index + 1));
                 apb_access(kind == 4'd1, address, data, rdata, error, aborted, overlapped);
                 apb_accesses++;
                 progress_cycle = cycle;
 
+                // Every error response carries zero read data
+                if (!aborted && error === 1'b1 && rdata !== 32'd0)
+                    fail($sformatf("APB %s of 0x%03h completed with pslverr 1 and prdata %h (event %0d)",
+                                   kind == 4'd1 ? "write" : "read", address, rdata, index + 1));
+
                 mapped = (address[11:2] <= LAST_REGISTER / 4);
-                if (aborted || overlapped) begin
+                if (kind == REFUSED_READ) begin
+                    if (aborted || error !== 1'b1)
+                        fail($sformatf("refused read of 0x%03h (event %0d) completed with pslverr %b%s",
+                                       address, index + 1, error, aborted ? " after an APB reset" : ""));
+                    else if (rst_n !== 1'b0 || core_resets != core_resets_start)
+                        fail($sformatf("refused read of 0x%03h (event %0d) completed after its core reset ended",
+                                       address, index + 1));
+                end else if (aborted || overlapped) begin
                     apb_excused++;
                     note($sformatf("APB %s of 0x%03h met %s reset (pslverr %b), not checked",
                                    kind == 4'd1 ? "write" : "read", address, aborted ? "an APB" : "a core", error));

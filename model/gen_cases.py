@@ -241,8 +241,8 @@ class Case:
                                            % (self.name, record["ident"], lane, occupancy))
         return self
 
-    def save(self):
-        folder = os.path.join(CASES, self.name)
+    def save(self, root=None):
+        folder = os.path.join(root or CASES, self.name)
         os.makedirs(folder, exist_ok=True)
         with open(os.path.join(folder, "stim.hex"), "w") as stream:
             stream.write("".join("%013X\n" % word for word in self.stimulus))
@@ -603,14 +603,21 @@ BUILDERS = [case_workload, case_stack1, case_stack15, case_clamp_singular, case_
             case_config_change, case_boundaries]
 
 
-def main(names):
+def main(arguments):
+    root = None
+    if arguments[:1] == ["--out"]:
+        if len(arguments) < 2:
+            raise SystemExit("gen_cases.py: --out needs a folder")
+        root = arguments[1]
+        arguments = arguments[2:]
+    names = arguments
     total = 0
     for builder in BUILDERS:
         name = builder.__name__[len("case_"):]
         if names and name not in names:
             continue
         case = builder()
-        case.save()
+        case.save(root)
         total += case.line
         print(case.summary())
     print("total %d stimulus lines" % total)

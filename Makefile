@@ -1,0 +1,156 @@
+# ============================================================================
+# Makefile : implementation flow of the detection engine
+# ============================================================================
+
+THREADS   ?= 8
+RTL_DIR   ?= rtl
+FLOW      ?= build/flow
+
+OPENROAD  := openroad -no_init -no_splash -exit -threads $(THREADS)
+YOSYS     := TMPDIR=/tmp yosys
+
+RTL_FILES := $(wildcard $(RTL_DIR)/*.v $(RTL_DIR)/*.vh) flow/cells/dde_clock_gate.v
+LIB_TCL   := flow/lib/kit.tcl flow/lib/setup.tcl
+LANE_VIEWS = $(FLOW)/lane/dde_lane.lef \
+             $(FLOW)/lane/dde_lane_slow.lib $(FLOW)/lane/dde_lane_fast.lib
+
+.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-paths lane-picture check check-floorplan-selftest cases \
+        lane-abstract top-synth top-floorplan top-gpl top-place top-paths top-picture \
+        check-floorplan FORCE
+.DELETE_ON_ERROR:
+
+# ----------------------------------------------------------------------------
+# Stage keys
+# ----------------------------------------------------------------------------
+
+# A key holds the hashes of a stage's inputs and is rewritten only when they
+# change, so a stage reruns on new content and never on a new date alone.
+# The level's settings count only by the sections of setup.tcl named in $(2).
+define key
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE $(1),$^); \
+	   $(foreach section,$(2),awk -v want='$(section)' -f flow/lib/section.awk $(1);) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs one tool with the level's environment and keeps its log.
+define run
+	@mkdir -p $(@D)/logs
+	@echo "$(1): $(2)"
+	@LEVEL=$(1) OUT_DIR=$(@D) RTL_DIR=$(RTL_DIR) $(3) > $(@D)/logs/$(2).log 2>&1 || \
+	    { tail -30 $(@D)/logs/$(2).log; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Stages of one level
+# ----------------------------------------------------------------------------
+
+define level_stages
+$(FLOW)/$(1)/1_synth.key: $(RTL_FILES) flow/lib/synth.tcl flow/lib/kit.tcl \
+        flow/lib/section.awk flow/$(1)/setup.tcl FORCE
+	$$(call key,flow/$(1)/setup.tcl,Synthesis)
+
+$(FLOW)/$(1)/1_synth.v: $(FLOW)/$(1)/1_synth.key
+	$$(call run,$(1),1_synth,$(YOSYS) -c flow/lib/synth.tcl)
+
+$(FLOW)/$(1)/2_floorplan.key: $(FLOW)/$(1)/1_synth.v $(LIB_TCL) flow/lib/floorplan.tcl \
+        flow/lib/scan.tcl flow/$(1)/floorplan.tcl flow/$(1)/power.tcl \
+        constraints/$(1)_func.sdc $(2) flow/$(1)/setup.tcl FORCE
+	$$(call key,flow/$(1)/setup.tcl,Blocks Floorplan)
+
+$(FLOW)/$(1)/2_floorplan.odb: $(FLOW)/$(1)/2_floorplan.key
+	$$(call run,$(1),2_floorplan,$(OPENROAD) flow/lib/floorplan.tcl)
+
+$(FLOW)/$(1)/3_1_gpl.key: $(FLOW)/$(1)/2_floorplan.odb $(LIB_TCL) flow/lib/global_place.tcl \
+        flow/lib/scan.tcl constraints/$(1)_func.sdc $(2) flow/$(1)/setup.tcl FORCE
+	$$(call key,flow/$(1)/setup.tcl,Blocks Scan Placement)
+
+$(FLOW)/$(1)/3_1_gpl.odb: $(FLOW)/$(1)/3_1_gpl.key
+	$$(call run,$(1),3_1_gpl,$(OPENROAD) flow/lib/global_place.tcl)
+
+$(FLOW)/$(1)/3_place.key: $(FLOW)/$(1)/3_1_gpl.odb $(LIB_TCL) flow/lib/place.tcl \
+        constraints/$(1)_func.sdc $(2) flow/$(1)/setup.tcl FORCE
+	$$(call key,flow/$(1)/setup.tcl,Blocks Placement)
+
+$(FLOW)/$(1)/3_place.odb: $(FLOW)/$(1)/3_place.key
+	$$(call run,$(1),3_place,$(OPENROAD) flow/lib/place.tcl)
+
+$(FLOW)/$(1)/paths.key: $(FLOW)/$(1)/3_place.odb $(LIB_TCL) flow/lib/paths.tcl \
+        constraints/$(1)_func.sdc $(2) flow/$(1)/setup.tcl FORCE
+	$$(call key,flow/$(1)/setup.tcl,Synthesis Blocks)
+
+$(FLOW)/$(1)/3_place_units.txt: $(FLOW)/$(1)/paths.key
+	$$(call run,$(1),paths,$(OPENROAD) flow/lib/paths.tcl)
+
+$(FLOW)/$(1)/picture.key: $(FLOW)/$(1)/3_place.odb flow/lib/picture.tcl flow/lib/picture.py FORCE
+	$$(call key,flow/$(1)/setup.tcl,)
+
+$(FLOW)/$(1)/$(1)_place.png: $(FLOW)/$(1)/picture.key
+	$$(call run,$(1),picture,PICTURE_DB=3_place.odb PICTURE=$(1)_place $(OPENROAD) flow/lib/picture.tcl)
+	klayout -zz -r flow/lib/picture.py -rd boxes=$$(@D)/$(1)_place.boxes -rd picture=$$@ \
+	    -rd width=1600 -rd height=$(3) > $$(@D)/logs/picture_klayout.log
+
+$(1)-synth:     $(FLOW)/$(1)/1_synth.v
+$(1)-floorplan: $(FLOW)/$(1)/2_floorplan.odb
+$(1)-place:     $(FLOW)/$(1)/3_place.odb
+$(1)-paths:     $(FLOW)/$(1)/3_place_units.txt
+$(1)-picture:   $(FLOW)/$(1)/$(1)_place.png
+endef
+
+$(eval $(call level_stages,lane,,830))
+$(eval $(call level_stages,top,$(LANE_VIEWS),1000))
+
+# ----------------------------------------------------------------------------
+# Lane abstract
+# ----------------------------------------------------------------------------
+
+# Each timing view is written in a session with its corner alone, because a
+# session with several corners gives every view the slow clock-to-output.
+$(FLOW)/lane/abstract.key: $(FLOW)/lane/3_place.odb $(LIB_TCL) flow/lib/abstract.tcl \
+        flow/lane/clock.tcl constraints/lane_func.sdc FORCE
+	$(call key,flow/lane/setup.tcl,Blocks)
+
+$(FLOW)/lane/dde_lane_%.lib: $(FLOW)/lane/abstract.key
+	$(call run,lane,abstract_$*,CORNERS=$* $(OPENROAD) flow/lib/abstract.tcl)
+
+$(FLOW)/lane/dde_lane.lef: $(FLOW)/lane/dde_lane_slow.lib
+
+lane-abstract: $(LANE_VIEWS) $(FLOW)/lane/dde_lane_typical.lib
+
+# ----------------------------------------------------------------------------
+# Placement with checks
+# ----------------------------------------------------------------------------
+
+# Continuous integration runs the lane through global placement and holds it
+# to the floorplan and scan plan.
+lane-gpl top-gpl: %-gpl: $(FLOW)/%/3_1_gpl.odb
+	for mode in func shift; do \
+	    LEVEL=$* OUT_DIR=$(FLOW)/$* CHECK_MODE=$$mode $(OPENROAD) scripts/check_floorplan.tcl \
+	        > $(FLOW)/$*/logs/check_floorplan_$$mode.log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL)' $(FLOW)/$*/logs/check_floorplan_$$mode.log; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
+
+check-floorplan: lane-gpl top-gpl
+
+# The floorplan check must fail on a lane whose reference SRAM is turned R90.
+check-floorplan-selftest: $(FLOW)/lane/3_1_gpl.odb
+	@mkdir -p $(FLOW)/selftest
+	GOOD_DB=$(FLOW)/lane/3_1_gpl.odb BAD_DB=$(FLOW)/selftest/bad_r90.odb \
+	    $(OPENROAD) scripts/bad_floorplan.tcl > $(FLOW)/selftest/bad_floorplan.log 2>&1
+	@if LEVEL=lane OUT_DIR=$(FLOW)/selftest CHECK_DB=$(FLOW)/selftest/bad_r90.odb CHECK_MODE=func \
+	    $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW)/selftest/check.log 2>&1; then \
+	    echo "floorplan check passed a turned SRAM"; exit 1; \
+	fi
+	@grep -E '^FAIL' $(FLOW)/selftest/check.log
+	@grep -Eq '^FAIL +macros' $(FLOW)/selftest/check.log
+
+# ----------------------------------------------------------------------------
+# Tests
+# ----------------------------------------------------------------------------
+
+cases:
+	python3 model/gen_cases.py
+
+check:
+	bash scripts/check.sh

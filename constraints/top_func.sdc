@@ -1,0 +1,112 @@
+# ============================================================================
+# top_func.sdc : top-level constraints in functional mode
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk  -period 1250  [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 40 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold  10 [get_clocks {clk pclk}]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Scan shift is off and the chains are idle in functional mode.
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode holds the test controls at 0.
+set_case_analysis 0 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM has a typical view only, so its derate is doubled.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# APB crossing
+# ----------------------------------------------------------------------------
+
+# Requests and answers cross between pclk and clk by a four-phase handshake
+# through dde_sync, and the address and data are held while they are
+# sampled. Each crossing is bounded to one core period and has no hold check.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+set core         [at_mean_arrival clk]
+set apb          [at_mean_arrival pclk]
+
+# Core reset
+set_input_delay  {*}$core -max 0 [get_ports rst_n]
+set_input_delay  {*}$core -min 0 [get_ports rst_n]
+# rst_n is asserted asynchronously and reaches only the clear pins of its
+# synchronizer. Its path is bounded to one core period instead of a budget.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+# Removal at the synchronizer is covered by its two stages.
+set_false_path -hold -from [get_ports rst_n]
+
+# Sensor taps
+set_input_delay  {*}$core -max 500  [get_ports tap_*]
+set_input_delay  {*}$core -min 0    [get_ports tap_*]
+
+# Candidate stream
+set_input_delay  {*}$core -max 560  [get_ports cand_ready]
+set_input_delay  {*}$core -min 0    [get_ports cand_ready]
+set_output_delay {*}$core -max 560  [get_ports {cand_valid cand_data*}]
+set_output_delay {*}$core -min 0    [get_ports {cand_valid cand_data*}]
+
+# APB reset
+set_input_delay  {*}$apb -max 0 [get_ports presetn]
+set_input_delay  {*}$apb -min 0 [get_ports presetn]
+# presetn is asserted asynchronously and reaches only the clear pins of its
+# synchronizer. Its path is bounded to one core period instead of a budget.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports presetn]
+# Removal at the synchronizer is covered by its two stages.
+set_false_path -hold -from [get_ports presetn]
+
+# APB
+set apb_in       [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_out      [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_input_delay  {*}$apb  -max 4500 $apb_in
+set_input_delay  {*}$apb  -min 0    $apb_in
+set_output_delay {*}$apb  -max 4500 $apb_out
+set_output_delay {*}$apb  -min 0    $apb_out
+
+# Test, with chain 9 on pclk and the other chains on clk
+set core_test_in  [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+                               scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set core_test_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+                              scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+set_input_delay  {*}$core -max 500  $core_test_in
+set_input_delay  {*}$core -min 0    $core_test_in
+set_output_delay {*}$core -max 500  $core_test_out
+set_output_delay {*}$core -min 0    $core_test_out
+set_input_delay  {*}$apb  -max 4000 [get_ports {scan_in[9]}]
+set_input_delay  {*}$apb  -min 0    [get_ports {scan_in[9]}]
+set_output_delay {*}$apb  -max 4000 [get_ports {scan_out[9]}]
+set_output_delay {*}$apb  -min 0    [get_ports {scan_out[9]}]

@@ -1,0 +1,75 @@
+# ============================================================================
+# setup.tcl : lane partition settings by flow stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+set design        dde_lane
+set blackboxes    {}
+set clock_period  1250
+
+# ----------------------------------------------------------------------------
+# Blocks
+# ----------------------------------------------------------------------------
+
+set block_lefs    {}
+set block_views   {}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Core outline in um, 2:1 at 54% of the first synthesized area with scan
+set core_width     192.240
+set core_height     96.120
+set core_margin      1.080
+set signal_layers    M2-M6
+set clock_layers     M4-M6
+
+# Macro row along the north edge, west to east: instance, orientation and
+# the gap in um from the previous macro or the core's west edge
+set macro_row {
+    u_sum   R0  12.0
+    u_raw0  MY   4.32
+    u_raw1  R0  20.0
+    u_ref   MY   4.32
+    u_ff    R0  20.0
+}
+set macro_keepout    2.16
+
+# Ports on the south edge from the east end westwards, by group
+set pin_layer        M5
+set pin_pitch        0.192
+set pin_depth        0.192
+set pin_east_offset  2.0
+set pin_groups {
+    clk rst_n
+    pix_* seq_*
+    ff_*
+    reg_shift_* reg_valid reg_g*
+    stat_*
+    cand_*
+    cfg_*
+    scan_en test_mode scan_in* scan_out*
+}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chain index, clock, input and output port
+set scan_chains {
+    {0 clk scan_in[0] scan_out[0]}
+    {1 clk scan_in[1] scan_out[1]}
+}
+set sync_first_stage  *_sync.stage1*
+set chain_column      3.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density    0.62
+set place_routability 1

@@ -1,0 +1,47 @@
+# ============================================================================
+# global_place.tcl : port buffers, global placement and scan chains
+# ============================================================================
+
+source flow/lib/setup.tcl
+source flow/lib/scan.tcl
+
+read_db $out_dir/2_floorplan.odb
+read_constraints
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+buffer_ports
+global_connect
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+set modes {-timing_driven}
+if {$place_routability} {
+    lappend modes -routability_driven
+}
+global_placement {*}$modes -density $place_density
+global_connect
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+set chains [stitch_scan_chains $scan_chains $sync_first_stage $chain_column]
+set listing [open $out_dir/scan_chains.txt w]
+foreach chain $chains {
+    puts $listing [format "chain %-2s clock %-5s flops %6d  first %s  last %s" {*}$chain]
+}
+close $listing
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_design_area
+record_timing gpl
+write_stage 3_1_gpl

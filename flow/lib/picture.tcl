@@ -1,0 +1,39 @@
+# ============================================================================
+# picture.tcl : placed level listed as boxes by unit
+# ============================================================================
+
+# One line per object, in um: kind, unit, and the box. klayout draws the
+# list (flow/lib/picture.py), because OpenROAD's image writer needs a
+# display.
+read_db $::env(OUT_DIR)/$::env(PICTURE_DB)
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc box_um {box} {
+    global dbu
+    return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+}
+
+set listing [open $::env(OUT_DIR)/$::env(PICTURE).boxes w]
+puts $listing "die - [box_um [$block getDieArea]]"
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        puts $listing "macro [$inst getName] [box_um [$inst getBBox]]"
+        continue
+    }
+    set name [$inst getName]
+    set dot [string first . $name]
+    set unit [expr {$dot > 0 ? [string range $name 0 $dot-1] : "top"}]
+    if {[$master getType] eq "CORE_WELLTAP"} {
+        set unit tap
+    }
+    puts $listing "cell $unit [box_um [$inst getBBox]]"
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        puts $listing "pin - [box_um [$bpin getBBox]]"
+    }
+}
+close $listing

@@ -1,0 +1,47 @@
+# ============================================================================
+# power.tcl : top power grid with the M8 and M9 mesh
+# ============================================================================
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Spine grid and mesh
+# ----------------------------------------------------------------------------
+
+# Cut pitches keep the M6 to M7 vias 78 nm apart and the M8 to M9 vias
+# 114 nm apart, because pdngen's default arrays break the deck's via
+# spacing there.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 5.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Lane and SRAM grids
+# ----------------------------------------------------------------------------
+
+# Each lane's supply pins are its M6 straps, joined from the M7 straps that
+# pass over it.
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells dde_lane
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+
+# The SRAM's supply pins are M4 bars across its width, reached from the M5
+# straps above it.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master \
+    -orient {R0 MY} -halo [lrepeat 4 $macro_keepout]
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen

@@ -1,0 +1,119 @@
+.. ===========================================================================
+.. README.rst : runs table and run records
+.. ===========================================================================
+
+==========================
+Defect detection engine: runs
+==========================
+
+1 Runs table
+============
+
+Every run that decided something is listed below. Timing is at the slow
+corner (SS, 0.63 V, 100 C) with ideal clocks, 5% derate on cells and nets,
+10% on the SRAMs, 40 ps setup uncertainty, scan flip-flops and clock gates
+in. "Flow" timing leaves ``scan_en`` and ``test_mode`` free, so shift paths
+are repaired too, and "func" holds them at 0 as the ``func`` mode does. No
+run has reached clock tree synthesis or routing yet, so hold, overflow after
+global routing and DRC counts do not exist for any of them.
+
+.. table:: Runs
+
+   =====  ============================  =========  ======  ===========  =========  ==========  =====================================
+   Run    Level and change              Stage      Cells   Area (um2)   Func WNS   Flow WNS    Result
+                                                                        (ps)       / TNS (ps)
+   =====  ============================  =========  ======  ===========  =========  ==========  =====================================
+   L0     lane, first RTL, GRAD_BITS    place      47,248  10,188.7     +156.0     +19.9 / 0   floorplan check found macros off the
+          10, trial core                                                                       core grid, ports centred, supplies
+                                                                                               unconnected
+   L1     lane, fixes of L0             gpl        46,821  10,149.9     +148.4     -19.4 /     keep-out check failed (57 cells)
+                                                                                   -752
+   L2     lane, hard keep-outs          place      46,708  10,129.9     +131.6     +47.8 / 0   shift-mode setup check failed on
+                                                                                               paths behind clock gates
+   G10    lane synthesis, GRAD_BITS 10  synth      45,032  9,422.4      \-         \-          runs/grad_bits.rst
+   G12    lane synthesis, GRAD_BITS 12  synth      47,175  9,675.5      \-         \-          runs/grad_bits.rst
+   L3     lane, GRAD_BITS 8, old core   place      45,179  9,931.2      +69.6      +35.4 / 0   utilization 52.6%
+   L4     lane, core from L3's          place      45,141  9,930.6      +108.1     +52.1 / 0   floorplan check and early sign-off
+          synthesis                                                                            pass; the lane's current state
+   T2     top, first floorplan          floorplan  27,277  82,914.0     -2,741     \-          reset input delay counted inside its
+                                                                                               bound; unbuffered lane clock in the
+                                                                                               abstract
+   T3     top, routability-driven gpl   gpl        \-      \-           \-         \-          37% of tiles overflowed, constant:
+                                                                                               stopped
+   T4     top, timing-driven gpl        gpl        26,527  82,869.2     +118.7     -96.6 /     shift-mode check failed (presetn)
+                                                                                   -12,840
+   T5     top on L4's abstract          place      \-      \-           \-         \-          DPL-0033, rows under the channel
+                                                                                               blockage
+   T6     top, rows only in the spine   place      24,998  81,129.2     +18.9      +12.3 / 0   floorplan check and early sign-off
+                                                                                               pass; the top's current state
+   =====  ============================  =========  ======  ===========  =========  ==========  =====================================
+
+Areas of the lane runs are standard-cell area; the top's include the lanes'
+and SRAMs' outlines. Run folders are under build/flow (L0 and the gradient
+trials under build/flow/trial), and the flow's own trial log is
+build/flow/trials.txt. L4 and T6 were made with the flow and RTL of the
+commit that adds this file.
+
+2 Run records
+=============
+
+2.1 Placement at both levels (L4, T6)
+-------------------------------------
+
+Both levels are placed at 1.25 ns with every unit and macro at full size.
+The lane (L4) has 45,141 cells and a 192.24 x 96.12 um core at 53.7%
+utilization after global placement, with its func WNS at +108.1 ps. Its
+worst paths are the port register to the pass configuration (108 ps),
+inside the matched filter (123 ps), and from the flat-field to the
+correlator (159 ps). The top (T6) places on L4's placed abstract with
+24,998 cells of its own and a func WNS of +18.9 ps. Its worst func path runs
+from a lane's clock pin through the lane model to ``scan_out[3]``, and the
+worst path of its own logic is inside the solver's multiplier (125.5 ps).
+
+.. image:: lane_place.png
+   :width: 600
+
+.. image:: top_place.png
+   :width: 600
+
+The lane picture shows the five SRAMs upright along the north edge, paired
+with their pin edges facing across channels, and the ports clustered at the
+east end of the south edge. The top picture shows the four lanes around the
+spine, with the queue SRAMs facing each other near the east end.
+
+Not yet run: clock tree, routing, extraction and every sign-off check after
+placement. Timing at placement uses ideal clocks and no extracted wires, so
+these figures are estimates.
+
+2.2 Gradient width (G10, G12, L3)
+---------------------------------
+
+See runs/grad_bits.rst.
+
+2.3 Mutants read back by Yosys
+------------------------------
+
+The first mutant run failed before any mutant was drawn: every testbench run
+failed on the RTL as Yosys reads it back. The lane's pixel collector was
+written with an indexed part-select (``write_collect[16*column +: 16]``),
+which Yosys writes back as a shift by a negative signed index. Verilator
+then extracts 48 bits from a 16-bit value and returns it unshifted, so
+pixels 1 and 2 of every word landed in the wrong place. The write is now a
+case on the column, with the same function. After that fix the draw caught
+23 of 30 (bar 26) and 18 of 20 in control logic (bar 14).
+
+The survivors were answered with tests: zero read data on every error
+response, a read refused inside a long core reset, peaks on a dark
+background and at the lane-3 corner, and stack identifiers past 127. The
+draw then caught 26 of 30 and 20 of 20. The four survivors left are listed
+in the sign-off report with a reading of each; none was found reachable at
+the ports.
+
+.. table:: Mutant draw (signoff --only mutants, top)
+
+   =========================  ===========  ===========
+   Draw                       Before       After
+   =========================  ===========  ===========
+   all (bar 26 of 30)         23           26
+   control (bar 14 of 20)     18           20
+   =========================  ===========  ===========

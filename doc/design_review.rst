@@ -88,3 +88,31 @@ specification before the RTL was written.
    S6    medium    A defect in the overlap of two stripes is        Each lane reports local columns 2 to 29 only,    ``boundaries``
                    reported by both lanes.                          lane 0 also 0 and 1, lane 3 also 30 and 31.
    ====  ========  ===============================================  ===============================================  ==================================
+
+3 Weaknesses known from verification
+====================================
+
+The table below lists what the runs and unit tests left open or showed to be
+marginal. None of them fails a test today.
+
+.. table:: Known weaknesses
+
+   ====  ====================================================================  ==========================================
+   Item  Weakness                                                              State
+   ====  ====================================================================  ==========================================
+   W1    The mutant draw catches 26 of 30, exactly the bar, so losing any one  open; four survivors (shifter
+         catch fails it.                                                       ``pixel_last``, filter ``mid_valid``,
+                                                                               ``test_frames``, ``current_step``) were
+                                                                               read as unreachable at the ports
+   W2    The APB crossing relies on ``clk`` being much faster than ``pclk``:   open; holds at 800 MHz against 100 MHz
+         a late acknowledge or refusal ends within about 7.5 ns, before the
+         next ``pclk`` sample.
+   W3    The lane's pixel counter trusts whole frames from the top;            open; the top only sends whole frames
+         ``seq_frame`` does not realign it.
+   W4    The four-state reset run is optimistic where Icarus takes an unknown  open; gate-level runs come with the
+         condition as false, and it runs no tap stream.                        first full pass
+   W5    The catch of one multiplier mutant depends on the gradient width;     open
+         its scenes were chosen at width 8.
+   W6    The lane is about 1.7 times its planned size and the top's own        stated in runs/grad_bits.rst
+         logic about 1.8 times, within the specification's ceilings.
+   ====  ====================================================================  ==========================================

@@ -274,7 +274,7 @@ sums of 2G + 10 bits.
    ``reg_valid``           out    1         one-cycle pulse, sums of the frame just ended
    ``reg_gxx`` ...         out    2G+10     five sums: gxx, gyy (unsigned), gxy, gxd, gyd (signed)
    ``reg_shift_valid``     in     1         one-cycle pulse, shift for that frame
-   ``reg_shift_x``, ``_y`` in     7         read offset in 1/16 pixel, signed, -32 to 32
+   ``reg_shift_x``, ``y``  in     7         read offsets in 1/16 pixel, signed, -32 to 32
    ``cand_valid``          out    1         candidate FIFO head valid
    ``cand_data``           out    51        candidate or end-of-stack mark
    ``cand_ready``          in     1         top takes the head

@@ -15,8 +15,9 @@ LANE_VIEWS = $(FLOW)/lane/dde_lane.lef \
              $(FLOW)/lane/dde_lane_slow.lib $(FLOW)/lane/dde_lane_fast.lib
 
 .PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-paths lane-picture check check-floorplan-selftest cases \
+        lane-cts lane-grt lane-route lane-eco lane-final top-cts top-grt top-route top-eco top-final \
         lane-abstract top-synth top-floorplan top-gpl top-place top-paths top-picture \
-        check-floorplan FORCE
+        check-floorplan signoff bumps FORCE
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
@@ -90,6 +91,49 @@ $(FLOW)/$(1)/$(1)_place.png: $(FLOW)/$(1)/picture.key
 	klayout -zz -r flow/lib/picture.py -rd boxes=$$(@D)/$(1)_place.boxes -rd picture=$$@ \
 	    -rd width=1600 -rd height=$(3) > $$(@D)/logs/picture_klayout.log
 
+$(FLOW)/$(1)/4_cts.key: $(FLOW)/$(1)/3_place.odb $(LIB_TCL) flow/lib/cts.tcl flow/$(1)/clock.tcl \
+        constraints/$(1)_func.sdc $(2) flow/$(1)/setup.tcl FORCE
+	$$(call key,flow/$(1)/setup.tcl,Blocks Clock)
+
+$(FLOW)/$(1)/4_cts.odb: $(FLOW)/$(1)/4_cts.key
+	$$(call run,$(1),4_cts,$(OPENROAD) flow/lib/cts.tcl)
+
+$(FLOW)/$(1)/5_1_grt.key: $(FLOW)/$(1)/4_cts.odb $(LIB_TCL) flow/lib/global_route.tcl \
+        constraints/$(1)_func.sdc $(2) flow/$(1)/setup.tcl FORCE
+	$$(call key,flow/$(1)/setup.tcl,Blocks Floorplan Clock Route)
+
+$(FLOW)/$(1)/5_1_grt.odb: $(FLOW)/$(1)/5_1_grt.key
+	$$(call run,$(1),5_1_grt,$(OPENROAD) flow/lib/global_route.tcl)
+
+$(FLOW)/$(1)/5_route.key: $(FLOW)/$(1)/5_1_grt.odb $(LIB_TCL) flow/lib/route.tcl \
+        $(2) flow/$(1)/setup.tcl FORCE
+	$$(call key,flow/$(1)/setup.tcl,Blocks Route)
+
+$(FLOW)/$(1)/5_route.odb: $(FLOW)/$(1)/5_route.key
+	$$(call run,$(1),5_route,$(OPENROAD) flow/lib/route.tcl)
+
+$(FLOW)/$(1)/5_3_eco.key: $(FLOW)/$(1)/5_route.odb $(LIB_TCL) flow/lib/eco.tcl \
+        constraints/$(1)_func.sdc $(2) flow/$(1)/setup.tcl FORCE
+	$$(call key,flow/$(1)/setup.tcl,Blocks Clock Route)
+
+$(FLOW)/$(1)/5_3_eco.odb: $(FLOW)/$(1)/5_3_eco.key
+	$$(call run,$(1),5_3_eco,$(OPENROAD) flow/lib/eco.tcl)
+
+$(FLOW)/$(1)/6_final.key: $(FLOW)/$(1)/5_3_eco.odb $(LIB_TCL) flow/lib/final.tcl \
+        constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(2) flow/$(1)/setup.tcl FORCE
+	$$(call key,flow/$(1)/setup.tcl,Blocks Route)
+
+$(FLOW)/$(1)/6_final.odb: $(FLOW)/$(1)/6_final.key
+	$$(call run,$(1),6_final,$(OPENROAD) flow/lib/final.tcl)
+
+$(FLOW)/$(1)/6_final.gds: $(FLOW)/$(1)/6_final.odb flow/lib/gds.sh $(4)
+	$$(call run,$(1),6_gds,bash flow/lib/gds.sh)
+
+$(1)-cts:       $(FLOW)/$(1)/4_cts.odb
+$(1)-grt:       $(FLOW)/$(1)/5_1_grt.odb
+$(1)-route:     $(FLOW)/$(1)/5_route.odb
+$(1)-eco:       $(FLOW)/$(1)/5_3_eco.odb
+$(1)-final:     $(FLOW)/$(1)/6_final.gds
 $(1)-synth:     $(FLOW)/$(1)/1_synth.v
 $(1)-floorplan: $(FLOW)/$(1)/2_floorplan.odb
 $(1)-place:     $(FLOW)/$(1)/3_place.odb
@@ -97,8 +141,8 @@ $(1)-paths:     $(FLOW)/$(1)/3_place_units.txt
 $(1)-picture:   $(FLOW)/$(1)/$(1)_place.png
 endef
 
-$(eval $(call level_stages,lane,,830))
-$(eval $(call level_stages,top,$(LANE_VIEWS),1000))
+$(eval $(call level_stages,lane,,830,))
+$(eval $(call level_stages,top,$(LANE_VIEWS),1000,$(FLOW)/lane/6_final.gds))
 
 # ----------------------------------------------------------------------------
 # Lane abstract
@@ -106,8 +150,8 @@ $(eval $(call level_stages,top,$(LANE_VIEWS),1000))
 
 # Each timing view is written in a session with its corner alone, because a
 # session with several corners gives every view the slow clock-to-output.
-$(FLOW)/lane/abstract.key: $(FLOW)/lane/3_place.odb $(LIB_TCL) flow/lib/abstract.tcl \
-        flow/lane/clock.tcl constraints/lane_func.sdc FORCE
+$(FLOW)/lane/abstract.key: $(FLOW)/lane/6_final.odb $(LIB_TCL) flow/lib/abstract.tcl \
+        constraints/lane_func.sdc FORCE
 	$(call key,flow/lane/setup.tcl,Blocks)
 
 $(FLOW)/lane/dde_lane_%.lib: $(FLOW)/lane/abstract.key
@@ -154,3 +198,13 @@ cases:
 
 check:
 	bash scripts/check.sh
+
+# The top's bump sites for drop analysis follow its power grid, and the
+# file is committed so that sign-off reads it from a clean checkout.
+bumps: $(FLOW)/top/2_floorplan.odb scripts/bump_sources.tcl
+	BUMP_DB=$< BUMP_TOML=signoff/top_bumps.toml LEVEL=top OUT_DIR=$(FLOW)/top \
+	    $(OPENROAD) scripts/bump_sources.tcl > $(FLOW)/top/logs/bumps.log 2>&1
+
+# Both levels to GDS, the sign-off runs and the project's own checks.
+signoff:
+	bash scripts/signoff.sh

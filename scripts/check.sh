@@ -8,56 +8,23 @@ cd "$(dirname "$0")/.."
 threads=${THREADS:-8}
 out=build/check
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
-
-# run one step, keep its log
-step() {
-    local name=$1
-    shift
-    local start=$SECONDS
-    if "$@" >"$out/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS  $name  ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $out/$name.log:"
-        tail -n 25 "$out/$name.log" | sed 's/^/      /'
-    fi
-}
-
-# signoff verdict of one run: PARTIAL or PASS is accepted
-verdict() {
-    local log=$1
-    shift
-    signoff run "$@" >"$log" 2>&1
-    local status=$?
-    tail -n 1 "$log"
-    [ $status -eq 0 ] && grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)' <(tail -n 1 "$log")
-}
+source scripts/steps.sh
 
 # reference model
 step model_tests python3 -m unittest discover -s model -p 'test_*.py'
 step cases_regenerate bash -c "python3 model/gen_cases.py --out $out/cases && diff -r -q $out/cases tests/cases"
 
 # function at both levels
-step signoff_top_function verdict "$out/signoff_top_function.txt" signoff/top.toml --only lock,design,bench,coverage,mutants -j "$threads" --out "$out/signoff_top_function"
-step signoff_lane_function verdict "$out/signoff_lane_function.txt" signoff/lane.toml --only lock,design,bench -j "$threads" --out "$out/signoff_lane_function"
+step signoff_top_function verdict "PASS|PARTIAL|OPEN" "$out/signoff_top_function.txt" signoff/top.toml --only lock,design,bench,coverage,mutants -j "$threads" --out "$out/signoff_top_function"
+step signoff_lane_function verdict "PASS|PARTIAL|OPEN" "$out/signoff_lane_function.txt" signoff/lane.toml --only lock,design,bench -j "$threads" --out "$out/signoff_lane_function"
 step loop_latency python3 tests/loop_latency/loop_latency.py
 step reset_xcheck python3 tests/reset_xcheck/run.py
 
 # lane flow through global placement, and early checks
 step lane_gpl make lane-gpl THREADS="$threads"
 step floorplan_selftest make check-floorplan-selftest THREADS="$threads"
-step early_lane verdict "$out/early_lane.txt" signoff/lane.toml --early build/flow/lane/3_1_gpl.odb -j "$threads" --out "$out/early_lane"
+step early_lane verdict "PASS|PARTIAL|OPEN" "$out/early_lane.txt" signoff/lane.toml --early build/flow/lane/3_1_gpl.odb -j "$threads" --out "$out/early_lane"
 step top_synth make top-synth THREADS="$threads"
-step early_top verdict "$out/early_top.txt" signoff/top.toml --early build/flow/top/1_synth.v -j "$threads" --out "$out/early_top"
+step early_top verdict "PASS|PARTIAL|OPEN" "$out/early_top.txt" signoff/top.toml --early build/flow/top/1_synth.v -j "$threads" --out "$out/early_top"
 
-echo
-for name in "${failures[@]}"; do
-    echo "failed: $name"
-done
-echo "check: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary check

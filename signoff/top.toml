@@ -1,7 +1,7 @@
 # ============================================================================
 # top.toml : sign-off configuration of the engine's top level
 # ============================================================================
-include = "signoff/top.limits.toml"
+include = ["signoff/top.limits.toml", "signoff/top_bumps.toml"]
 design = "designs/top.json"
 
 [files]

@@ -73,3 +73,20 @@ set chain_column      3.0
 
 set place_density    0.62
 set place_routability 1
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+# Margins in ps. Hold inside a block reads 4 to 6 ps worse in flat timing
+# than alone, so the lane keeps that much hold margin. More margin only
+# buffers the line-buffer shift registers (8,500 hold buffers at 15 ps).
+set setup_margin     10
+set hold_margin       6
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+set final_source     5_route

@@ -80,8 +80,9 @@ proc write_stage {name} {
 }
 
 # Cells, area, and WNS and TNS at the slow corner in ps, appended to the
-# level's record. The functional figures hold scan_en and test_mode at 0 as
-# sign-off does; the flow's own figures leave them free.
+# level's record, with the worst hold slack once the tree is built. The
+# functional figures hold scan_en and test_mode at 0 as sign-off does; the
+# flow's own figures leave them free.
 proc record_timing {stage} {
     global out_dir
     set figures [list [llength [get_cells *]] [format %.1f [expr {[rsz::design_area] * 1e12}]]]
@@ -92,8 +93,12 @@ proc record_timing {stage} {
         lappend figures [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]]
         lappend figures [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
     }
+    set hold ""
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set hold [format "  func hold %7.1f" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    }
     unset_case_analysis [get_ports {scan_en test_mode}]
     set record [open $out_dir/figures.txt a]
-    puts $record [format "%-10s cells %7d  area %9s  flow wns %9s tns %12s  func wns %9s tns %12s" $stage {*}$figures]
+    puts $record [format "%-10s cells %7d  area %9s  flow wns %9s tns %12s  func wns %9s tns %12s%s" $stage {*}$figures $hold]
     close $record
 }

@@ -11,9 +11,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Spine grid and mesh
 # ----------------------------------------------------------------------------
 
-# Cut pitches keep the M6 to M7 vias 78 nm apart and the M8 to M9 vias
-# 114 nm apart, because pdngen's default arrays break the deck's via
-# spacing there.
+# pdngen's default via arrays break the deck's via spacing between M6 and
+# M7 (cuts 34 nm apart, 45 needed) and between M8 and M9, so both get a
+# cut pitch.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -25,7 +25,7 @@ add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.6   -pitch 25.0 -offs
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
@@ -36,7 +36,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Each lane's supply pins are its M6 straps, joined from the M7 straps that
 # pass over it.
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells dde_lane
-add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # The SRAM's supply pins are M4 bars across its width, reached from the M5
 # straps above it.

@@ -79,3 +79,18 @@ set place_density    0.60
 # The lane abstracts block M1 to M6, so the routability estimate reads every
 # tile over a lane as full and never converges. The top places for timing.
 set place_routability 0
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+# Margins in ps. The lanes keep their own hold margin inside.
+set setup_margin     10
+set hold_margin       3
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set final_source     5_route

@@ -1,0 +1,134 @@
+# ============================================================================
+# clock.tcl : top clock trunk, spine tree and lane clock pins
+# ============================================================================
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc place_clock_buffer {name master x y input output} {
+    global block dbu
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {int(round($x * $dbu))}] [expr {int(round($y * $dbu))}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    return $buffer
+}
+
+proc clock_net {name} {
+    global block
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+
+# The core clock enters at the southwest corner. The trunk climbs over the
+# southwest lane on M7 to the spine's west end and runs along the spine's
+# middle eastwards to the centre, with a repeater every 50 um. Its buffers
+# are SLVT and the last one, which drives the four lanes, is the largest,
+# because the trunk sets the lanes' arrival and with it the latest one.
+set trunk_points {
+    BUFx16f_ASAP7_75t_SL  3.024   100.44
+    BUFx16f_ASAP7_75t_SL  50.004  123.66
+    BUFx16f_ASAP7_75t_SL  100.008 123.66
+    BUFx16f_ASAP7_75t_SL  150.012 123.66
+    BUFx24_ASAP7_75t_SL   200.016 123.66
+}
+
+set port_net [[$block findBTerm clk] getNet]
+set sinks [$port_net getITerms]
+set net $port_net
+set index 0
+foreach {master x y} $trunk_points {
+    set output [clock_net clk_trunk_$index]
+    place_clock_buffer clk_trunk_$index [$db findMaster $master] $x $y $net $output
+    set net $output
+    incr index
+}
+set centre_net $net
+set centre_x [lindex $trunk_points end-1]
+set centre_y [lindex $trunk_points end]
+
+# ----------------------------------------------------------------------------
+# Lane clock pins and spine root
+# ----------------------------------------------------------------------------
+
+# The lanes' clock pins sit around the centre and take the trunk directly.
+# The spine's registers hang below a delay chain that makes up for the
+# lanes' own insertion.
+set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
+set spine_net [clock_net clk_spine]
+set chain_head [place_clock_buffer clk_delay_0 $delay_master $centre_x $centre_y $centre_net $spine_net]
+set lane_pins {}
+foreach iterm $sinks {
+    $iterm disconnect
+    if {[[$iterm getInst] getMaster] eq [$db findMaster dde_lane]} {
+        $iterm connect $centre_net
+        lappend lane_pins [[$iterm getInst] getName]/clk
+    } else {
+        $iterm connect $spine_net
+    }
+}
+utl::info FLW 30 "Trunk of $index buffers, [llength $lane_pins] lane clock pins on [$centre_net getName], [expr {[llength $sinks] - [llength $lane_pins]}] sinks below [$spine_net getName]."
+
+# ----------------------------------------------------------------------------
+# Spine tree
+# ----------------------------------------------------------------------------
+
+# The platform estimates clock wires at 51 ohm/um with no layer. The trees
+# are routed on M4 and above, so their wires are estimated on M5.
+set_wire_rc -clock -layer M5
+
+# The trunk above the spine root stops the tree builder's arrival
+# estimate at the root, which it reports for every sink (CTS-0179).
+suppress_message CTS 179
+set pclk_net [[$block findBTerm pclk] getNet]
+clock_tree_synthesis -sink_clustering_enable -no_obstruction_aware \
+    -clk_nets [list [$spine_net getName] [$pclk_net getName]] \
+    -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Delay chain
+# ----------------------------------------------------------------------------
+
+# The lane view gives the lane's insertion as its clock pin's early and late
+# clock tree paths. The spine's registers are aimed at the lane pins'
+# arrival plus the middle of that range, at the slow corner.
+set view [open [format [lindex $block_views 1] slow]]
+set text [read $view]
+close $view
+if {![regexp {pin\("clk"\)\s*\{.*?min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> early late]} {
+    utl::error FLW 31 "The lane's slow view gives no clock tree path on clk."
+}
+set lane_insertion [expr {($early + $late) / 2.0}]
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+set spine_clock_pins [all_registers -clock clk -clock_pins]
+set added 0
+while 1 {
+    estimate_parasitics -placement
+    set target [expr {[mean_arrival [get_pins $lane_pins]] + $lane_insertion}]
+    set spine  [mean_arrival $spine_clock_pins]
+    utl::info FLW 32 [format "Delay chain of %d: spine registers at %.1f ps, lane registers at %.1f ps." \
+        [expr {$added + 1}] $spine $target]
+    if {$spine > $target - 20.0 || $added == 10} break
+    incr added
+    set link [clock_net clk_delay_$added]
+    [$chain_head findITerm A] disconnect
+    [$chain_head findITerm A] connect $link
+    set chain_head [place_clock_buffer clk_delay_$added $delay_master $centre_x $centre_y $centre_net $link]
+}

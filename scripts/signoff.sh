@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+# ============================================================================
+# signoff.sh : both levels to GDS, sign-off runs and own checks
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+out=build/signoff_steps
+mkdir -p "$out"
+source scripts/steps.sh
+
+# layouts and views
+step build make lane-final lane-abstract top-final THREADS="$threads"
+
+# sign-off at both levels; OPEN leaves misses on the pending lists, and
+# RECORD=1 renews runs/signoff.csv
+record=()
+[ "${RECORD:-0}" = 1 ] && record=(--record)
+step signoff_lane verdict "PASS|OPEN" "$out/signoff_lane.txt" signoff/lane.toml -j "$threads" "${record[@]}"
+step signoff_top verdict "PASS|OPEN" "$out/signoff_top.txt" signoff/top.toml -j "$threads" "${record[@]}"
+
+# own checks on the final layouts
+step flat_timing bash scripts/flat_timing.sh
+step scan_shift python3 scripts/scan_shift/run.py
+step layout_lane bash scripts/layout_figures.sh lane build/flow/lane/6_final.odb
+step layout_top bash scripts/layout_figures.sh top build/flow/top/6_final.odb build/flow/lane/dde_lane.lef
+step loop_latency python3 tests/loop_latency/loop_latency.py
+step reset_xcheck python3 tests/reset_xcheck/run.py
+
+# each own check fails on a bad input
+step flat_timing_selftest bash scripts/flat_timing_selftest.sh
+step scan_shift_selftest python3 scripts/scan_shift/run.py --selftest
+step layout_selftest bash scripts/layout_figures_selftest.sh build/flow/lane/6_final.odb build/flow/top/6_final.odb
+
+summary signoff

@@ -43,55 +43,48 @@ utl::info FLW 50 [format "Routed: func setup %.1f hold %.1f, flow setup %.1f hol
     $func_setup $func_hold $flow_setup $flow_hold]
 
 # ----------------------------------------------------------------------------
-# Repair
+# Hold repair by threshold swap
 # ----------------------------------------------------------------------------
 
-# Cells move only where repair adds or resizes them. Each net whose pins
-# changed loses its wires and is routed again.
-if {$func_setup < 0 || $func_hold < 0 || $flow_hold < 0} {
-    remove_fillers
-    set block [ord::get_db_block]
-    set before {}
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
-    }
-    global_route -start_incremental
-    repair_timing -hold -hold_margin 2 -allow_setup_violations
-    repair_timing -setup -setup_margin 0
-    set unchanged {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-        if {[lindex [dict get $before $name] 0] ne [$inst getMaster]} continue
-        $inst setPlacementStatus LOCKED
-        lappend unchanged $inst
-    }
-    detailed_placement
-    foreach inst $unchanged {
-        $inst setPlacementStatus PLACED
-    }
-    set changed 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] [$inst getLocation]]} continue
-        incr changed
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
+# The three Vt flavours of a cell share one footprint and pin shapes, so a
+# cell on a failing hold path, its launching scan flop included, is slowed
+# by swapping LVT for RVT in place, and no wire changes. Inserting buffers and routing them again
+# crashed the router on this database (checkConnectivity, then a
+# segmentation fault), so the ECO keeps to swaps.
+proc swap_candidates {} {
+    set db [ord::get_db]
+    set found {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+        foreach pin [[$path_end path] pins] {
+            set instance [$pin instance]
+            if {$instance eq "NULL" || [get_full_name $instance] eq ""} continue
+            set inst [sta::sta_to_db_inst $instance]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(DFF|ICG|fakeram|dde_lane)} $master]} continue
+            if {[string match clk* [$inst getName]]} continue
+            if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} continue
+            set slower [$db findMaster ${base}_ASAP7_75t_R]
+            if {$slower ne "NULL"} {
+                dict set found [$inst getName] [list $inst $slower]
             }
         }
     }
-    utl::info FLW 51 "ECO changed or added $changed cells."
-    global_route -end_incremental
-    detailed_route -output_drc $out_dir/5_3_eco_drc.rpt -verbose 1
-    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-    global_connect
-    check_placement -verbose
-    extract
-    lassign [slacks] func_setup func_hold flow_setup flow_hold
-    utl::info FLW 52 [format "After ECO: func setup %.1f hold %.1f, flow setup %.1f hold %.1f ps." \
-        $func_setup $func_hold $flow_setup $flow_hold]
+    return $found
 }
+
+set swapped 0
+for {set round 1} {$round <= 5 && ($func_hold < 0 || $flow_hold < 0)} {incr round} {
+    set candidates [swap_candidates]
+    if {![dict size $candidates]} break
+    dict for {name entry} $candidates {
+        lassign $entry inst master
+        $inst swapMaster $master
+        incr swapped
+    }
+    lassign [slacks] func_setup func_hold flow_setup flow_hold
+    utl::info FLW 51 [format "Round %d, %d cells to RVT: func setup %.1f hold %.1f, flow setup %.1f hold %.1f ps." \
+        $round [dict size $candidates] $func_setup $func_hold $flow_setup $flow_hold]
+}
+utl::info FLW 52 "ECO swapped $swapped cells to RVT."
 
 write_stage 5_3_eco

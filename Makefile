@@ -117,7 +117,8 @@ $(FLOW)/$(1)/5_3_eco.key: $(FLOW)/$(1)/5_route.odb $(LIB_TCL) flow/lib/eco.tcl \
 	$$(call key,flow/$(1)/setup.tcl,Blocks Clock Route)
 
 $(FLOW)/$(1)/5_3_eco.odb: $(FLOW)/$(1)/5_3_eco.key
-	$$(call run,$(1),5_3_eco,$(OPENROAD) flow/lib/eco.tcl)
+	$$(call run,$(1),5_3_eco_choose,ECO_STEP=choose $(OPENROAD) flow/lib/eco.tcl)
+	$$(call run,$(1),5_3_eco_apply,ECO_STEP=apply $(OPENROAD) flow/lib/eco.tcl)
 
 $(FLOW)/$(1)/6_final.key: $(FLOW)/$(1)/5_3_eco.odb $(LIB_TCL) flow/lib/final.tcl \
         constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(2) flow/$(1)/setup.tcl FORCE
@@ -134,6 +135,13 @@ $(1)-grt:       $(FLOW)/$(1)/5_1_grt.odb
 $(1)-route:     $(FLOW)/$(1)/5_route.odb
 $(1)-eco:       $(FLOW)/$(1)/5_3_eco.odb
 $(1)-final:     $(FLOW)/$(1)/6_final.gds
+$(FLOW)/$(1)/$(1)_final.png: $(FLOW)/$(1)/6_final.gds flow/lib/picture.tcl flow/lib/picture.py
+	$$(call run,$(1),picture_final,PICTURE_DB=6_final.odb PICTURE=$(1)_final $(OPENROAD) flow/lib/picture.tcl)
+	klayout -zz -r flow/lib/picture.py -rd boxes=$$(@D)/$(1)_final.boxes -rd picture=$$@ \
+	    -rd width=1600 -rd height=$(3) > $$(@D)/logs/picture_final_klayout.log
+
+$(1)-final-picture: $(FLOW)/$(1)/$(1)_final.png
+
 $(1)-synth:     $(FLOW)/$(1)/1_synth.v
 $(1)-floorplan: $(FLOW)/$(1)/2_floorplan.odb
 $(1)-place:     $(FLOW)/$(1)/3_place.odb

@@ -30,3 +30,15 @@ input_pct  = [0.0, 60.0]
 output_pct = [0.0, 60.0]
 driver     = "BUFx4_ASAP7_75t_L"
 load_ff    = 5.0
+
+# Scan flops and chains are added by the flow after synthesis
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow replaces every flop by a scan flop after synthesis and stitches the chains after placement"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the lane's clock gates take their test enable from scan_en, so test_mode reaches the lane for a uniform test interface and is read nowhere inside it"

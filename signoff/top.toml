@@ -31,3 +31,10 @@ sdc  = ["constraints/top_shift.sdc"]
 [[mutants.keep]]
 module = "dde_clock_gate"
 reason = "its latch must open on the low phase of the clock as written, which a netlist read back without that order does not keep"
+
+# Scan flops and chains are added by the flow after synthesis
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow replaces every flop by a scan flop after synthesis and stitches the chains after placement"

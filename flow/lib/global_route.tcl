@@ -31,7 +31,14 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $out_dir/5_1_grt_congestion_repair.rpt
+# At the top, routing only the repaired nets again can end in overflow
+# that a full route of the same placement does not have (GRT-0116), so the
+# whole design is routed again then.
+if {[catch {global_route -end_incremental -congestion_report_file $out_dir/5_1_grt_congestion_repair.rpt} message]} {
+    utl::warn FLW 60 "Incremental global route failed ($message), routing every net again."
+    global_route -congestion_iterations 100 -congestion_report_file $out_dir/5_1_grt_congestion_full.rpt \
+        -verbose
+}
 global_connect
 estimate_parasitics -global_routing
 

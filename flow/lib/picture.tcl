@@ -22,6 +22,7 @@ foreach inst [$block getInsts] {
         puts $listing "macro [$inst getName] [box_um [$inst getBBox]]"
         continue
     }
+    if {[$master getType] eq "CORE_SPACER"} continue
     set name [$inst getName]
     set dot [string first . $name]
     set unit [expr {$dot > 0 ? [string range $name 0 $dot-1] : "top"}]

@@ -37,8 +37,17 @@ set spine_north [expr {$core_north - $lane_height}]
 
 # Each lane sits flush in its corner. The orientation turns its port end to
 # the die centre and its port edge to the spine.
+# The lane's M5 pins lie on its own M5 tracks. A west lane, unmirrored, is
+# moved east onto the next multiple of the M5 pitch, so that its pins meet
+# the top's tracks; at the core's edge they sat half a pitch off, and the
+# router found no access to some of them (DRT-0073). The mirrored east
+# lanes land on the tracks as they are.
+set m5_pitch [expr {double([[[$db getTech] findLayer M5] getPitch]) / $dbu}]
 foreach {name corner orientation} $lane_places {
-    set x [expr {[string match *west $corner] ? $core_west : $core_east - $lane_width}]
+    set x [expr {$core_east - $lane_width}]
+    if {[string match *west $corner]} {
+        set x [expr {ceil($core_west / $m5_pitch - 1e-9) * $m5_pitch}]
+    }
     set y [expr {[string match north* $corner] ? $spine_north : $core_south}]
     place_macro -macro_name $name -orientation $orientation -exact -location [list $x $y]
     [$block findInst $name] setPlacementStatus LOCKED

@@ -185,7 +185,9 @@ channel wide and two lanes and the spine tall:
 * width 2 x 194.40 + 10.8 = 399.60 um
 * height 2 x 98.28 + 48.6 = 245.16 um
 
-The ratio is 1.63. The channel of 10.8 um stays under the 12 um limit. Rows
+The ratio is 1.63. The channel of 10.8 um stays under the 12 um limit. The
+west lanes are then moved 24 nm east (section 7), which leaves the channel
+at 10.776 um. Rows
 are kept in the spine only, so the channel holds no cells. The spine of
 48.6 um holds the upright queue SRAMs (42.0 um) with their 2.16 um
 keep-outs and one row to spare above and below. With a margin of 1.08 um
@@ -194,7 +196,7 @@ the die is 401.76 x 247.32 um.
 7 Top placement
 ===============
 
-Each lane sits flush in its corner of the core. Its orientation turns its
+Each lane sits in its corner of the core. Its orientation turns its
 port edge to the spine and its port end to the die centre, so the four port
 clusters meet around the centre, where the stack sequencer and the
 registration solver are placed.
@@ -211,6 +213,12 @@ registration solver are placed.
    ``u_queue1``  spine, west of pair     MY
    ``u_queue0``  spine, east of pair     R0
    ============  ======================  ===========
+
+The lane's pins lie on its own M5 tracks (pitch 0.048 um). A mirrored east
+lane lands on the top's tracks as it is, but an unmirrored west lane at the
+core edge (1.08 um) sat half a pitch off them, and the router found no
+access to two of its pins. The west lanes therefore start at 1.104 um, the
+next multiple of the M5 pitch.
 
 The queue pair stands upright in the middle of the spine's height, with
 their pin edges facing across a 20 um channel in which the merger's queue
@@ -266,13 +274,22 @@ are on M9. M7 straps cross the lanes and land on their M6 pins.
    M2     followpins   0.018       0.54        0
    M5     straps       0.12        5.4         0.300
    M6     straps       0.288       5.4         0.513
-   M7     straps       0.544       10.8        2.0          0.078 to M6
+   M7     straps       0.544       10.8        2.0          0.34 x 0.08 to M6
    M8     mesh         1.6         25.0        5.0
    M9     mesh, pins   1.6         25.0        5.0          0.114 to M8
    =====  ===========  ==========  ==========  ===========  ===============
 
 The kit gives M8 and M9 no resistance, so the flow sets 8.4e-3 and
-8.9e-3 from the extraction rules, which drop analysis needs.
+8.9e-3 from the extraction rules, which drop analysis needs. pdngen's
+default via arrays between M6 and M7 stand closer than the deck's via
+spacing, so those connections (lane grids included) use a cut pitch of
+0.34 um across and 0.08 um along the straps.
+
+Sign-off feeds the mesh at bump sites, one every 50 um in both directions
+for each rail, VDD and VSS staggered by 25 um. Each bump is taken as a 16 um
+pad over the M9 strap beneath it, which it feeds at three points 6 um
+apart. The sites are generated from the grid by ``make bumps``
+(signoff/top_bumps.toml).
 
 10 Scan chains
 ==============
@@ -298,7 +315,53 @@ direction. A chain never ends on the first stage of a ``dde_sync``.
 Lane i's chains reach the top's ports ``scan_in[2i+1:2i]`` and
 ``scan_out[2i+1:2i]``.
 
-11 Runs
+11 Clock trees
+==============
+
+The lane's tree is built by the tree builder from the ``clk`` port, with
+BUFx4, BUFx8 and BUFx12f (LVT) and a BUFx12f root, and its wires estimated
+on M5. The six clock gates are sinks of the root tree, each with a tree of
+its own below. The five SRAMs are taken off the clock net before the tree
+is built and each is then connected to the ungated leaf net whose buffer
+lies nearest its clock pin, so the SRAMs are clocked with the registers
+around them and not on a separate macro tree.
+
+The top's clock enters at the southwest corner. Its trunk is built by the
+flow, not by the tree builder: a BUFx16f at the spine's west end, reached
+over lane 2 on M7, then three more every 50 um along the spine's middle and
+a BUFx24 at the centre (all SLVT). The centre net drives the four lanes'
+clock pins directly. The spine's registers hang below a chain of BUFx4
+delay buffers from the same net, and the tree builder builds the spine tree
+below that chain only. The flow adds one delay buffer at a time until the
+spine registers' mean arrival lies within 20 ps of the lane pins' arrival
+plus the lane's insertion, which it reads from the lane's slow view (the
+middle of its early and late clock tree paths). The queue SRAMs are hung on
+the spine tree as in the lane. The trunk's wires are routed on M4 to M7
+as the router chooses, since the router takes layer ranges only for all
+clock nets together.
+
+The ``pclk`` tree is a plain tree from its port on the east edge.
+
+12 Routing and ECO
+==================
+
+The lane routes on M2 to M6 and the top on M2 to M7, with pins on M1 and
+global-route adjustments of 0.25 on every layer. After the tree, setup and
+hold are repaired on placement parasitics (setup margin 10 ps, hold margin
+6 ps in the lane and 3 ps at the top), then again after global routing.
+Filler cells of all three Vt go in after detailed routing. Decap cells are
+left out, because their M1 shapes could break spacing to routed wires.
+
+The routed database is closed by an ECO stage that only swaps cells
+between Vt flavours, which share footprints and pin shapes, so no wire
+changes. One session extracts parasitics and chooses the swaps, and a
+second applies them to the routed database, because extraction drops the
+router's min-area patches from the database it works on. A cell on a
+failing hold path goes from LVT to RVT, and the driver of a net with a
+slew violation goes one flavour faster. Buffer insertion with incremental
+routing was tried first and crashed the detailed router.
+
+13 Runs
 =======
 
 Figures come from the runs below, at the slow corner with ideal clocks,

@@ -298,11 +298,14 @@ sequencer and solver at the centre beside the lane ports, the merger with
 Sensor taps enter on the west edge, and candidates and APB leave on the east
 edge.
 
-The core clock enters at the southwest corner. A trunk on M6 and M7 runs
+The core clock enters at the southwest corner. A trunk of repeaters runs
 along the spine to the centre, where the lanes' clock pins and the spine's
-tree branch. Insertion delay is limited to 600 ps to every flop and macro
-pin, with the latest arrival planned at 450 ps, and skew to 100 ps across the
-flat core domain. SRAM clock pins hang on the register tree. Port budgets
+tree branch, and the spine's tree is delayed by the lanes' own insertion.
+The trunk is routed on the clock layers, M4 to M7. Insertion delay is
+limited to 600 ps to every flop and macro pin, with the latest arrival
+planned at 450 ps, and skew to 100 ps across the flat core domain. A pin's
+arrival is taken at the slow corner, midway between its early and late
+derated arrivals. SRAM clock pins hang on the register tree. Port budgets
 count from the mean clock arrival at the registers. The derivations of the
 outlines, pins and port budgets are in the floorplan notes (doc/floorplan.rst).
 

@@ -57,7 +57,50 @@ commit that adds this file.
 2 Run records
 =============
 
-2.1 Placement at both levels (L4, T6)
+2.1 Routed lane (L5)
+--------------------
+
+L5 takes L4's placement through the clock tree, routing and the routed ECO
+with the flow of this file's commit. The tree has 6 levels under a
+BUFx12f root and 1,028 buffers. Hold repair after the tree inserted 3,301 buffers at 1,822 endpoints with a
+6 ps margin. A trial at 15 ps had inserted 8,528, nearly all on the matched
+filter's shift registers, and was dropped. Global routing ended with no
+overflow (15.5% of M2 to M6 used), and detailed routing converged to no
+violation in four iterations (40 minutes on 8 threads, 186,299 um of wire).
+
+On extracted wires the routed lane missed hold by 6.8 ps at 11 endpoints,
+all writes into the SRAMs from flops clocked 43 ps before the SRAM's pin
+(the SRAM needs 50 ps of hold). The ECO moved those paths' cells, their
+launching flops included, from LVT to RVT (11 swaps, hold +0.3 ps) and two
+drivers of slew violations one flavour faster.
+
+.. table:: Lane after each stage (L5, flow figures, slow and fast corners in one session)
+
+   ==========  ======  ===========  ==============  ===============
+   Stage       Cells   Area (um2)   Func WNS (ps)   Hold WNS (ps)
+   ==========  ======  ===========  ==============  ===============
+   placed      45,141  9,930.6      +108.1          \-
+   tree        50,187  10,453.5     +17.8           +2.9
+   global      50,220  10,456.6     +31.9           +6.3
+   routed      50,220  10,456.6     +52.4           -6.8
+   ECO         50,220  10,456.6     +50.3           +0.3
+   ==========  ======  ===========  ==============  ===============
+
+Cells exclude the 243,413 fillers. Two earlier attempts at the ECO are part
+of the record. Buffer insertion with incremental routing crashed the
+detailed router (checkConnectivity on ``cfg_coef[10]``, then a
+segmentation fault). The first swap-only ECO saved its database after
+extraction, which drops the router's patches, and sign-off's routing check
+then found 16,925 M2 min-area markers and 3,900 others, with 11,734 V1
+enclosure errors in the deck's DRC. Choosing the swaps in one session and
+applying them to the routed database in another removed all of them.
+
+.. image:: lane_final.png
+   :width: 600
+
+The picture shows the final lane by unit, fillers left out.
+
+2.2 Placement at both levels (L4, T6)
 -------------------------------------
 
 Both levels are placed at 1.25 ns with every unit and macro at full size.
@@ -85,12 +128,12 @@ Not yet run: clock tree, routing, extraction and every sign-off check after
 placement. Timing at placement uses ideal clocks and no extracted wires, so
 these figures are estimates.
 
-2.2 Gradient width (G10, G12, L3)
+2.3 Gradient width (G10, G12, L3)
 ---------------------------------
 
 See runs/grad_bits.rst.
 
-2.3 Mutants read back by Yosys
+2.4 Mutants read back by Yosys
 ------------------------------
 
 The first mutant run failed before any mutant was drawn: every testbench run

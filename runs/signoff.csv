@@ -1,0 +1,15 @@
+name,figure,value
+lane,bench_cycles,92883
+lane,bench_cycles_per_tile,1024
+lane,cell_area_um2,6873.68
+lane,core_area_um2,18478.1
+lane,die_area_um2,19105.6
+lane,excepted_endpoints,0
+lane,exceptions,4
+lane,hold_slack_ns,0.000349
+lane,period_ns,1.25
+lane,power_mw,32.4516
+lane,setup_slack_ns,0.052441
+lane,synth_cells,43482
+lane,timed_endpoints,33694
+lane,wire_length_um,186300

@@ -34,7 +34,7 @@ if {$::env(ECO_STEP) eq "apply"} {
     close $source
     utl::info FLW 54 "Applied $count swaps."
     write_stage 5_3_eco
-    return
+    exit
 }
 
 set ::clock_tree_built 1

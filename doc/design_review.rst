@@ -38,14 +38,15 @@ named as in the testbench (``+case=NAME``).
                    a near-zero or negative determinant and a full   gives zero offset and counts an event.           of the review's example
                    2-pixel shift.
    R6    medium    A closed clock gate blocks the synchronous       Every clock gate is open while its domain's      four-state reset simulation
-                   reset of its registers, so outputs stay unknown  reset is asserted. Reset lengths cover the       (planned with the first full
-                   after reset.                                     synchronizer, lane register, gate and an edge.   pass); ``rst_core``, ``rst_both``
+                   reset of its registers, so outputs stay unknown  reset is asserted. Reset lengths cover the       (``tests/reset_xcheck``);
+                   after reset.                                     synchronizer, lane register, gate and an edge.   ``rst_core``, ``rst_both``
    R7    high      Queue SRAMs turned R90 put all 139 pins on one   ``u_queue0`` and ``u_queue1`` stand upright      floorplan check in CI (macro
                    horizontal M4 band that the router cannot        (R0 and MY) with pin edges facing.               orientation); top detailed route
-                   reach.                                                                                            (first full pass)
-   R8    medium    The clock path from the southwest port to the    The trunk runs on M6 and M7, the latest arrival  flat timing script (first full
-                   farthest lane sink, repeated on lower layers,    is planned at 450 ps, and port budgets count     pass)
-                   comes close to the 600 ps insertion limit.       from the mean clock arrival.
+                   reach.                                                                                            (run T7, no violation)
+   R8    medium    The clock path from the southwest port to the    A repeated trunk along the spine clocks the      flat timing script
+                   farthest lane sink, repeated on lower layers,    lanes' pins, the latest arrival is planned at    (``scripts/flat_timing.sh``,
+                   comes close to the 600 ps insertion limit.       450 ps, and port budgets count from the mean     runs L5 and T7)
+                                                                    clock arrival.
    R9    low       The plan's own figures give 52.7%, not 54%.      The outline follows from the first synthesized   utilization and aspect check
                                                                     area A as width sqrt(2A / 0.54).                 on the placed lane
    R10   low       The taps have no ready signal, so the            The figure is printed only over stacks that      ``workload``

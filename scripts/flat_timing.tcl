@@ -13,7 +13,7 @@ set report_dir   $::env(FLAT_REPORTS)
 
 set latency_limit      600.0
 set skew_limit         100.0
-set unannotated_limit  10
+set unannotated_limit  0
 set worst_count        5
 set crossing_window    100
 

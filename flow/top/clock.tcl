@@ -16,6 +16,8 @@ proc place_clock_buffer {name master x y input output} {
     return $buffer
 }
 
+# Nets and buffers get names of their own, because Verilator refuses an
+# instance named as a net and SPEF readers lose such a net's parasitics.
 proc clock_net {name} {
     global block
     set net [odb::dbNet_create $block $name]
@@ -45,7 +47,7 @@ set sinks [$port_net getITerms]
 set net $port_net
 set index 0
 foreach {master x y} $trunk_points {
-    set output [clock_net clk_trunk_$index]
+    set output [clock_net clk_trunk_net_$index]
     place_clock_buffer clk_trunk_$index [$db findMaster $master] $x $y $net $output
     set net $output
     incr index
@@ -127,7 +129,7 @@ while 1 {
         [expr {$added + 1}] $spine $target]
     if {$spine > $target - 20.0 || $added == 10} break
     incr added
-    set link [clock_net clk_delay_$added]
+    set link [clock_net clk_delay_net_$added]
     [$chain_head findITerm A] disconnect
     [$chain_head findITerm A] connect $link
     set chain_head [place_clock_buffer clk_delay_$added $delay_master $centre_x $centre_y $centre_net $link]

@@ -94,7 +94,7 @@ specification before the RTL was written.
 ====================================
 
 The table below lists what the runs and unit tests left open or showed to be
-marginal. None of them fails a test today.
+marginal. W7 to W10 come from the first full pass (runs L5 and T7).
 
 .. table:: Known weaknesses
 
@@ -110,10 +110,22 @@ marginal. None of them fails a test today.
          next ``pclk`` sample.
    W3    The lane's pixel counter trusts whole frames from the top;            open; the top only sends whole frames
          ``seq_frame`` does not realign it.
-   W4    The four-state reset run is optimistic where Icarus takes an unknown  open; gate-level runs come with the
-         condition as false, and it runs no tap stream.                        first full pass
+   W4    The four-state reset run is optimistic where Icarus takes an unknown  open; sign-off's gate-level runs pass on
+         condition as false, and it runs no tap stream.                        the lane's final netlist from random
+                                                                               and all-ones starts
    W5    The catch of one multiplier mutant depends on the gradient width;     open
          its scenes were chosen at width 8.
-   W6    The lane is about 1.7 times its planned size and the top's own        stated in runs/grad_bits.rst
+   W6    The lane is about 1.5 times its planned size and the top's own        stated in runs/grad_bits.rst
          logic about 1.8 times, within the specification's ceilings.
+   W7    The routed ECO can only swap Vt flavours. Buffer insertion with       open; two slew items of the lane stand in
+         incremental routing crashed the detailed router, so slew that a       signoff/pending
+         faster driver cannot mend stays.
+   W8    Lane hold into the SRAMs closes with 0.3 ps to spare at the fast      open
+         corner, after 11 Vt swaps.
+   W9    The flat timing run times port paths against the mean arrival over    open; port paths are judged by each
+         all flat registers, lanes included, not the top's own, so its hold    level's sign-off run
+         figures on port paths are not the top's.
+   W10   The lane's cached build ran its global route before the fallback to   open; the fallback acts only on overflow,
+         a full route was added to the stage, so a rebuild runs that stage     which the lane's incremental route did
+         again.                                                                not have
    ====  ====================================================================  ==========================================

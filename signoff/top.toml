@@ -38,3 +38,38 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow replaces every flop by a scan flop after synthesis and stitches the chains after placement"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words at word-aligned addresses, so the byte offset within a word is not decoded"
+
+# Clock-domain crossings of the APB bank (interface, resets and APB sections)
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.acknowledge", "u_apb_regs.refusal", "u_apb_regs.u_apb_port.request", "core_rst_n"]
+reason = "four-phase handshake: the request level enters clk, acknowledge and refusal return to pclk, and the core reset's state enters pclk, each through a two-flop dde_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+reason = "rst_n is asserted asynchronously and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2"]
+reason = "presetn is asserted asynchronously and released through the APB reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.u_apb_port.command_write", "u_apb_regs.u_apb_port.command_data", "u_apb_regs.u_apb_port.command_addr"]
+to     = ["u_apb_regs.access_write", "u_apb_regs.access_data", "u_apb_regs.access_addr"]
+reason = "the command is held in pclk from before the request is raised until its acknowledge returns, and clk captures it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.response_error", "u_apb_regs.response_data"]
+to     = ["u_apb_regs.u_apb_port.pslverr", "u_apb_regs.u_apb_port.prdata"]
+reason = "the response is held in clk from before acknowledge or refusal is raised until the request falls, and pclk captures it on the synchronized acknowledge or refusal"

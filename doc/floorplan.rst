@@ -163,14 +163,14 @@ the clock on M4 to M6. M1 carries the followpin rails and cell pins only.
 
 .. table:: Lane grid
 
-   =====  ===========  =============  ==========  ===========
-   Layer  Use          Width (um)     Pitch (um)  Offset (um)
-   =====  ===========  =============  ==========  ===========
-   M1     followpins   0.018          0.54        0
-   M2     followpins   0.018          0.54        0
-   M5     straps       0.12           5.4         0.300
-   M6     straps, pins 0.288          5.4         0.513
-   =====  ===========  =============  ==========  ===========
+   =====  =============  =============  ==========  ===========
+   Layer  Use            Width (um)     Pitch (um)  Offset (um)
+   =====  =============  =============  ==========  ===========
+   M1     followpins     0.018          0.54        0
+   M2     followpins     0.018          0.54        0
+   M5     straps         0.12           5.4         0.300
+   M6     straps, pins   0.288          5.4         0.513
+   =====  =============  =============  ==========  ===========
 
 Each SRAM's supply pins are M4 bars across its width. The M5 straps that
 cross the SRAM reach them by M4 to M5 vias. The grid's connectivity is
@@ -363,6 +363,10 @@ routing was tried first and crashed the detailed router.
 
 13 Runs
 =======
+
+The routed runs, L5 for the lane and T7 for the top, are recorded with
+their sign-off results in runs/README.rst. This section keeps the
+placement figures of L4 and T6, from which the floorplans were judged.
 
 Figures come from the runs below, at the slow corner with ideal clocks,
 5% derates and the specification's uncertainty. The flow times the

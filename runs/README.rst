@@ -34,7 +34,9 @@ global routing and DRC counts do not exist for any of them.
    G12    lane synthesis, GRAD_BITS 12  synth      47,175  9,675.5      \-         \-          runs/grad_bits.rst
    L3     lane, GRAD_BITS 8, old core   place      45,179  9,931.2      +69.6      +35.4 / 0   utilization 52.6%
    L4     lane, core from L3's          place      45,141  9,930.6      +108.1     +52.1 / 0   floorplan check and early sign-off
-          synthesis                                                                            pass; the lane's current state
+          synthesis                                                                            pass
+   L5     lane, tree, route, ECO        final      50,220  10,456.6     +52.4      +34.5 /     sign-off OPEN: 25 pass, slew at
+          (Vt swaps)                                                               0           FF and clock slew at TT open
    T2     top, first floorplan          floorplan  27,277  82,914.0     -2,741     \-          reset input delay counted inside its
                                                                                                bound; unbuffered lane clock in the
                                                                                                abstract
@@ -45,14 +47,20 @@ global routing and DRC counts do not exist for any of them.
    T5     top on L4's abstract          place      \-      \-           \-         \-          DPL-0033, rows under the channel
                                                                                                blockage
    T6     top, rows only in the spine   place      24,998  81,129.2     +18.9      +12.3 / 0   floorplan check and early sign-off
-                                                                                               pass; the top's current state
+                                                                                               pass
+   T7a    top, trunk and spine tree     final      26,658  81,313.7     +88.5      -22.5 /     trunk nets and buffers shared names,
+          on L5's views                                                            -859        so their parasitics were lost: rerun
+   T7     T7a with distinct clock       final      26,658  81,313.7     +88.5      -58.8 /     sign-off: IR drop 4.7%, slew open;
+          net names                                                                -3,772      flat hold -7.4 ps
    =====  ============================  =========  ======  ===========  =========  ==========  =====================================
 
 Areas of the lane runs are standard-cell area; the top's include the lanes'
-and SRAMs' outlines. Run folders are under build/flow (L0 and the gradient
+and SRAMs' outlines. From L5 on, the figures are on extracted wires, with
+the slow and fast corners in one session, and cells exclude fillers. Run folders are under build/flow (L0 and the gradient
 trials under build/flow/trial), and the flow's own trial log is
-build/flow/trials.txt. L4 and T6 were made with the flow and RTL of the
-commit that adds this file.
+build/flow/trials.txt. L4 and T6 were made with the flow and RTL of
+commit 1c3c569, L5 and T7 with the RTL of that commit and the flow of
+commit fd98708 (the lane routed with the global-route stage of 398daf9).
 
 2 Run records
 =============
@@ -100,7 +108,60 @@ applying them to the routed database in another removed all of them.
 
 The picture shows the final lane by unit, fillers left out.
 
-2.2 Placement at both levels (L4, T6)
+2.2 Routed top (T7) and flat timing
+-----------------------------------
+
+T7 places the top from its floorplan on L5's final views. The flow builds
+the clock trunk (five SLVT repeaters from the southwest corner to the
+centre), clocks the four lane pins from the centre net and hangs the spine
+tree, 342 buffers, below a delay chain that the flow grew to two BUFx4
+until the spine registers' mean arrival (504.7 ps, flow estimate) passed
+the lanes' (496.3 ps). Hold repair after the tree inserted 1,006 buffers.
+Global routing ended with no overflow (11.4% used), after its incremental
+route of the repaired nets had overflowed and the stage routed every net
+again. Detailed routing converged to no violation (36 minutes on 8
+threads, 222,669 um of wire). The ECO moved 9 drivers of slew violations
+one Vt faster and found no hold miss (+1.8 ps).
+
+Two attempts came first. In T6's placement the west lanes sat half an M5
+pitch off the top's tracks, and detailed routing stopped with no access to
+``cand_data[0]`` of lanes 0 and 2 (DRT-0073); the west lanes now start on
+the pitch. T7a named each trunk buffer and its output net alike, which cost
+the trunk its parasitics in sign-off's extraction and stopped Yosys and
+Verilator on the netlist, so the trunk's nets were renamed and T7 built
+again from the tree.
+
+Flat timing reads both levels' final netlists and sign-off's extracted
+SPEFs (scripts/flat_timing.sh on build/signoff/lane and build/signoff/top,
+from the top's final sign-off run). runs/flat_timing.txt holds an excerpt.
+
+.. table:: Flat timing and clock arrival over both levels (T7 on L5)
+
+   ======  =========  ===========  ========  ==============  ===========
+   Corner  Setup WNS  Hold WNS     Failing   Latest arrival  Spread
+           (ps)       (ps)         hold      (ps)            (ps)
+   ======  =========  ===========  ========  ==============  ===========
+   slow    +71.0      +16.4        0         519.9           89.4
+   fast    +304.1     -7.4         111       355.1           73.5
+   ======  =========  ===========  ========  ==============  ===========
+
+The clock limits hold: the latest pin is a lane SRAM at 519.9 ps against
+600 (the plan was 450), and the spread over 35,704 flop and SRAM pins is
+89.4 ps against 100. Flat hold misses by 7.4 ps at the fast corner, at 111
+endpoints inside the lanes, all scan inputs fed from a neighbouring flop
+(``u_correlator.line[1][12]`` to ``u_raw0.wdata[48]``/SI is the worst). The
+lane alone meets hold there by 0.3 ps, so the flat run reads these paths
+about 7.7 ps worse than the lane's own run, more than the 6 ps margin the
+lane kept. The check stands failed. Mending it needs a larger hold margin
+in the lane or a hold ECO from flat timing, then new lane views and a new
+top, which this pass did not make.
+
+.. image:: top_final.png
+   :width: 600
+
+The picture shows the final top by unit, fillers left out.
+
+2.3 Placement at both levels (L4, T6)
 -------------------------------------
 
 Both levels are placed at 1.25 ns with every unit and macro at full size.
@@ -128,12 +189,12 @@ Not yet run: clock tree, routing, extraction and every sign-off check after
 placement. Timing at placement uses ideal clocks and no extracted wires, so
 these figures are estimates.
 
-2.3 Gradient width (G10, G12, L3)
+2.4 Gradient width (G10, G12, L3)
 ---------------------------------
 
 See runs/grad_bits.rst.
 
-2.4 Mutants read back by Yosys
+2.5 Mutants read back by Yosys
 ------------------------------
 
 The first mutant run failed before any mutant was drawn: every testbench run

@@ -13,3 +13,17 @@ lane,setup_slack_ns,0.052441
 lane,synth_cells,43482
 lane,timed_endpoints,33694
 lane,wire_length_um,186300
+top,bench_cycles,92883
+top,bench_cycles_per_tile,1024
+top,cell_area_um2,3428.04
+top,core_area_um2,97965.9
+top,die_area_um2,99363.3
+top,excepted_endpoints,336
+top,exceptions,20
+top,hold_slack_ns,0.001839
+top,max_delays_ns,1.25
+top,period_ns,1.25
+top,setup_slack_ns,0.088451
+top,synth_cells,23690
+top,timed_endpoints,14794
+top,wire_length_um,222669

@@ -23,6 +23,7 @@ top,exceptions,20
 top,hold_slack_ns,0.001839
 top,max_delays_ns,1.25
 top,period_ns,1.25
+top,power_mw,144.691
 top,setup_slack_ns,0.088451
 top,synth_cells,23690
 top,timed_endpoints,14794

@@ -160,7 +160,7 @@ $(eval $(call level_stages,top,$(LANE_VIEWS),1000,$(FLOW)/lane/6_final.gds))
 # session with several corners gives every view the slow clock-to-output.
 $(FLOW)/lane/abstract.key: $(FLOW)/lane/6_final.odb $(LIB_TCL) flow/lib/abstract.tcl \
         constraints/lane_func.sdc FORCE
-	$(call key,flow/lane/setup.tcl,Blocks)
+	$(call key,flow/lane/setup.tcl,Blocks Abstract)
 
 $(FLOW)/lane/dde_lane_%.lib: $(FLOW)/lane/abstract.key
 	$(call run,lane,abstract_$*,CORNERS=$* $(OPENROAD) flow/lib/abstract.tcl)

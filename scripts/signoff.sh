@@ -13,6 +13,13 @@ source scripts/steps.sh
 # layouts and views
 step build make lane-final lane-abstract top-final THREADS="$threads"
 
+# the top's bump feed points, written again from its grid; the step fails
+# where the committed ones differ, and sign-off then reads the new ones
+bumps_current() {
+    make bumps THREADS="$threads" && git diff --exit-code signoff/top_bumps.toml
+}
+step bumps bumps_current
+
 # sign-off at both levels; OPEN leaves misses on the pending lists, and
 # RECORD=1 renews runs/signoff.csv
 record=()

@@ -84,6 +84,25 @@ set place_routability 1
 set setup_margin     10
 set hold_margin       6
 
+# Scan inputs read up to 8 ps worse at the fast corner in flat timing than
+# in the lane alone (runs T7 and L5), so global route pads each one whose
+# hold slack lies under this margin with a buffer of its own. On run L5's
+# global route, 346 scan inputs lay under 10 ps, 2,172 under 14 and 5,167
+# under 18.
+set scan_hold_margin 16
+
+# Repair of slew keeps this margin (percent) below Liberty's limit, since
+# detailed routing adds to what global routing estimates: routed nets came
+# out 4% over at the lane and 14% over at the top (runs L5 and T7).
+set slew_margin      20
+
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+
+# Length in um of the supply pin shapes in the lane's LEF, one M5 pitch
+set pin_segment      5.4
+
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------

@@ -64,20 +64,27 @@ proc ungated_leaf_inversions {net root} {
     return $inversions
 }
 
-# Each SRAM takes the ungated leaf net whose driver lies nearest its pin.
+# Each SRAM gets a clock buffer of its own beside its clock pin. It is fed
+# from the net above the ungated leaf whose driver lies nearest the pin, so
+# it stands at that leaf's level of the tree, and the wire to the pin is
+# short. Hung on the leaf itself, two SRAMs 30 um away slowed that leaf's
+# edges to 74 ps at its registers (run L5).
 proc hang_sram_pins {sram_pins} {
+    set db [ord::get_db]
     set block [ord::get_db_block]
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm CLK] getNet]
+        if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
+        dict set leaves [$net getName] $net
+    }
+    set index 0
     foreach entry $sram_pins {
         lassign $entry iterm root
-        set leaves {}
-        foreach inst [$block getInsts] {
-            if {![string match SDFH* [[$inst getMaster] getName]]} continue
-            set net [[$inst findITerm CLK] getNet]
-            if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
-            dict set leaves [$net getName] $net
-        }
         lassign [$iterm getAvgXY] found pin_x pin_y
         set best ""
+        set best_driver ""
         set best_distance 0
         dict for {name net} $leaves {
             if {[ungated_leaf_inversions $net $root] != 0} continue
@@ -87,6 +94,7 @@ proc hang_sram_pins {sram_pins} {
                 set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
                 if {$best eq "" || $distance < $best_distance} {
                     set best $net
+                    set best_driver [$load getInst]
                     set best_distance $distance
                 }
             }
@@ -94,8 +102,22 @@ proc hang_sram_pins {sram_pins} {
         if {$best eq ""} {
             utl::error FLW 21 "No ungated leaf of the register tree for [[$iterm getInst] getName]."
         }
-        $iterm connect $best
-        utl::info FLW 22 "[[$iterm getInst] getName] clocked from [$best getName]."
+        set master [$best_driver getMaster]
+        set input [$best_driver findITerm A]
+        if {![string match BUF* [$master getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+            utl::error FLW 23 "The leaf driver [$best_driver getName] is no buffer with a driven input."
+        }
+        set name clkbuf_sram_$index
+        set buffer [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block clknet_sram_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [$input getNet]
+        [$buffer findITerm Y] connect $net
+        $iterm connect $net
+        $buffer setLocation [expr {int($pin_x) - [$master getWidth]}] [expr {int($pin_y)}]
+        $buffer setPlacementStatus PLACED
+        utl::info FLW 22 "[[$iterm getInst] getName] clocked by $name from [[$input getNet] getName], beside [$best getName]."
+        incr index
     }
 }
 
@@ -118,7 +140,7 @@ report_clock_latency
 # Setup and hold repair
 # ----------------------------------------------------------------------------
 
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 global_connect

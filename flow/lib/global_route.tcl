@@ -4,6 +4,38 @@
 
 source flow/lib/setup.tcl
 
+# Gives each scan input whose hold slack lies under the margin (ps) a delay
+# buffer of its own, beside the pin, and repeats while any is left. Only the
+# scan input is behind the buffer, so no functional path slows.
+proc pad_scan_inputs {margin} {
+    set buffer_master BUFx2_ASAP7_75t_R
+    for {set round 1} {$round <= 3} {incr round} {
+        set pins {}
+        foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SI"] {
+            if {[get_property $pin slack_min] < $margin} {
+                lappend pins $pin
+            }
+        }
+        utl::info FLW 61 "Scan-input round $round: [llength $pins] inputs under $margin ps of hold slack."
+        if {![llength $pins]} {
+            return
+        }
+        set index 0
+        foreach pin $pins {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+            lassign [[$inst findITerm SI] getAvgXY] found x y
+            insert_buffer -buffer_cell $buffer_master -load_pins $pin \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name scanhold_${round}_$index -net_name scanhold_net_${round}_$index
+            incr index
+        }
+        detailed_placement
+        estimate_parasitics -global_routing
+    }
+    utl::warn FLW 62 "Scan inputs remain under $margin ps of hold slack after three rounds."
+}
+
 read_db $out_dir/4_cts.odb
 set ::clock_tree_built 1
 read_constraints
@@ -26,10 +58,13 @@ estimate_parasitics -global_routing
 # ----------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 detailed_placement
+if {$scan_hold_margin > 0} {
+    pad_scan_inputs $scan_hold_margin
+}
 check_placement -verbose
 # At the top, routing only the repaired nets again can end in overflow
 # that a full route of the same placement does not have (GRT-0116), so the

@@ -94,7 +94,8 @@ specification before the RTL was written.
 ====================================
 
 The table below lists what the runs and unit tests left open or showed to be
-marginal. W7 to W10 come from the first full pass (runs L5 and T7).
+marginal. W7 to W10 come from the first full pass (runs L5 and T7), W11 and W12 from
+the second.
 
 .. table:: Known weaknesses
 
@@ -128,4 +129,12 @@ marginal. W7 to W10 come from the first full pass (runs L5 and T7).
    W10   The lane's cached build ran its global route before the fallback to   open; the fallback acts only on overflow,
          a full route was added to the stage, so a rebuild runs that stage     which the lane's incremental route did
          again.                                                                not have
+   W11   The top's drop analysis draws a hard block's whole current from one   open; the top's drop figure rests on the
+         point of each of its supply pin shapes, on the block's centre line.   lane LEF's pin shapes, and the lane's own
+         With each M6 strap one shape, run T7 read 4.71%; written as 5.4 um    grid is judged by the lane's run
+         shapes over the same metal, the same layout read 1.87% (trial on
+         T7's database).
+   W12   Scan inputs read up to 8 ps worse in flat timing than in the lane     open; the pads are plain RVT buffers, so
+         alone, so the lane's global route pads each scan input under 16 ps    a hold miss under 16 ps on a functional
+         of hold slack with a buffer: 4,381 buffers, 8% of the lane's cells.   input is not covered by them
    ====  ====================================================================  ==========================================

@@ -176,6 +176,12 @@ Each SRAM's supply pins are M4 bars across its width. The M5 straps that
 cross the SRAM reach them by M4 to M5 vias. The grid's connectivity is
 checked at the floorplan by ``check_power_grid`` on VDD and VSS.
 
+The lane's LEF writes each M6 strap as abutting shapes of 5.4 um, which
+together cover the same metal. The top's drop analysis draws a block's
+current from one point of each pin shape, at the block's centre line, so
+with a strap a shape the whole lane current left its straps at their middle
+(doc/design_review.rst W11).
+
 6 Top outline
 =============
 
@@ -275,8 +281,8 @@ are on M9. M7 straps cross the lanes and land on their M6 pins.
    M5     straps       0.12        5.4         0.300
    M6     straps       0.288       5.4         0.513
    M7     straps       0.544       10.8        2.0          0.34 x 0.08 to M6
-   M8     mesh         1.6         25.0        5.0
-   M9     mesh, pins   1.6         25.0        5.0          0.114 to M8
+   M8     mesh         1.6         12.5        5.0
+   M9     mesh, pins   1.6         25.0        23.16        0.114 to M8
    =====  ===========  ==========  ==========  ===========  ===============
 
 The kit gives M8 and M9 no resistance, so the flow sets 8.4e-3 and
@@ -286,10 +292,13 @@ spacing, so those connections (lane grids included) use a cut pitch of
 0.34 um across and 0.08 um along the straps.
 
 Sign-off feeds the mesh at bump sites, one every 50 um in both directions
-for each rail, VDD and VSS staggered by 25 um. Each bump is taken as a 16 um
-pad over the M9 strap beneath it, which it feeds at three points 6 um
-apart. The sites are generated from the grid by ``make bumps``
-(signoff/top_bumps.toml).
+for each rail, VDD and VSS staggered by 25 um. The bump grid's eight
+columns are centred on the die (25.84 um from each side), and the M9 offset
+puts a VSS and VDD strap pair on each column. Each bump is taken as a 16 um
+pad over the M9 strap of its rail beneath it, which it feeds at three
+points 6 um apart. The sites are generated from the grid by ``make bumps``
+(signoff/top_bumps.toml), and ``make signoff`` fails where the committed
+sites differ from the grid's.
 
 10 Scan chains
 ==============

@@ -10,8 +10,17 @@ out=build/signoff_steps
 mkdir -p "$out"
 source scripts/steps.sh
 
-# layouts and views
-step build make lane-final lane-abstract top-final THREADS="$threads"
+# sign-off at both levels; OPEN leaves misses on the pending lists, and
+# RECORD=1 renews runs/signoff.csv
+record=()
+[ "${RECORD:-0}" = 1 ] && record=(--record)
+
+# the lane's layout and views; its sign-off runs beside the top's build
+step build_lane make lane-final lane-abstract THREADS="$threads"
+verdict "PASS|OPEN" "$out/signoff_lane.txt" signoff/lane.toml -j "$threads" "${record[@]}" \
+    >"$out/signoff_lane_run.log" 2>&1 &
+lane_signoff=$!
+step build_top make top-final THREADS="$threads"
 
 # the top's bump feed points, written again from its grid; the step fails
 # where the committed ones differ, and sign-off then reads the new ones
@@ -20,11 +29,7 @@ bumps_current() {
 }
 step bumps bumps_current
 
-# sign-off at both levels; OPEN leaves misses on the pending lists, and
-# RECORD=1 renews runs/signoff.csv
-record=()
-[ "${RECORD:-0}" = 1 ] && record=(--record)
-step signoff_lane verdict "PASS|OPEN" "$out/signoff_lane.txt" signoff/lane.toml -j "$threads" "${record[@]}"
+step signoff_lane wait "$lane_signoff"
 step signoff_top verdict "PASS|OPEN" "$out/signoff_top.txt" signoff/top.toml -j "$threads" "${record[@]}"
 
 # own checks on the final layouts

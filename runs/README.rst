@@ -65,7 +65,47 @@ commit fd98708 (the lane routed with the global-route stage of 398daf9).
 2 Run records
 =============
 
-2.1 Routed lane (L5)
+2.1 Drop trials on T7's database (T7i1, T7i2)
+----------------------------------------------
+
+Run T7's sign-off read 4.71% of static drop on VDD and 3.98% on VSS, worst
+at the lane instances. Its ir/VDD.current.csv showed why: for each lane,
+the current left all 18 M6 VDD straps at one point each, at x = 98.304 um,
+the lane's centre line, 2.3 mA a strap, and ran along the 0.288 um straps
+from the M7 straps 3.1 and 7.7 um away. The drop analysis takes a hard
+block's current from one point of each of its supply pin shapes, and the
+lane's LEF gave each strap as one shape. The top's own cells read 10 to
+15 mV beside the lanes' centre lines, pulled down by the same load.
+
+T7i1 rebuilt T7's database from its final DEF with a lane LEF whose M6
+supply straps are written as 5.4 um shapes over the same metal, and ran
+``signoff run --only ir`` on it. The worst drop fell to 1.87% (VDD) and
+1.30% (VSS), with the lanes at 7 to 10 mV and the worst in the spine's east
+half (13 mV), where the bump grid ended 42 um from the die's east edge but
+9 um from its west edge.
+
+T7i2 took T7's final database, replaced the top's grid by pdngen with M8
+every 12.5 um and the M9 strap pairs on a bump grid centred on the die,
+added the same segments to the lane master's pins, and wrote the bump
+sites again with scripts/bump_sources.tcl. ``signoff run --only ir`` read
+1.17% (VDD, 8.2 mV) and 0.92% (VSS, 6.4 mV). M9 at 12.5 um was tried first:
+pdngen left out every other strap of one rail at each offset tried, so M9
+stays at 25 um. Both changes went into the flow (commit e4d026e). The
+trials' databases are scratch ones: signal wires and the new straps were
+not checked against each other, so the figures are estimates of the drop
+only.
+
+.. table:: Drop trials (signoff run --only ir)
+
+   ======  ===========================================  ==========  ==========
+   Run     Database                                     VDD         VSS
+   ======  ===========================================  ==========  ==========
+   T7      final, straps as one pin shape each          4.71%       3.98%
+   T7i1    T7's DEF, lane straps as 5.4 um shapes       1.87%       1.30%
+   T7i2    T7i1 with M8 at 12.5 um, bumps centred       1.17%       0.92%
+   ======  ===========================================  ==========  ==========
+
+2.4 Routed lane (L5)
 --------------------
 
 L5 takes L4's placement through the clock tree, routing and the routed ECO
@@ -108,7 +148,7 @@ applying them to the routed database in another removed all of them.
 
 The picture shows the final lane by unit, fillers left out.
 
-2.2 Routed top (T7) and flat timing
+2.5 Routed top (T7) and flat timing
 -----------------------------------
 
 T7 places the top from its floorplan on L5's final views. The flow builds
@@ -161,7 +201,7 @@ top, which this pass did not make.
 
 The picture shows the final top by unit, fillers left out.
 
-2.3 Placement at both levels (L4, T6)
+2.6 Placement at both levels (L4, T6)
 -------------------------------------
 
 Both levels are placed at 1.25 ns with every unit and macro at full size.
@@ -189,12 +229,12 @@ Not yet run: clock tree, routing, extraction and every sign-off check after
 placement. Timing at placement uses ideal clocks and no extracted wires, so
 these figures are estimates.
 
-2.4 Gradient width (G10, G12, L3)
+2.7 Gradient width (G10, G12, L3)
 ---------------------------------
 
 See runs/grad_bits.rst.
 
-2.5 Mutants read back by Yosys
+2.8 Mutants read back by Yosys
 ------------------------------
 
 The first mutant run failed before any mutant was drawn: every testbench run

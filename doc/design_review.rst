@@ -118,17 +118,18 @@ the second.
          its scenes were chosen at width 8.
    W6    The lane is about 1.5 times its planned size and the top's own        stated in runs/grad_bits.rst
          logic about 1.8 times, within the specification's ceilings.
-   W7    The routed ECO can only swap Vt flavours. Buffer insertion with       open; two slew items of the lane stand in
-         incremental routing crashed the detailed router, so slew that a       signoff/pending
-         faster driver cannot mend stays.
-   W8    Lane hold into the SRAMs closes with 0.3 ps to spare at the fast      open
-         corner, after 11 Vt swaps.
+   W7    The routed ECO can only swap Vt flavours. Buffer insertion with       open; the lane's scan-enable net and one
+         incremental routing crashed the detailed router, so slew that a       top pin behind a lane output stand in
+         faster driver cannot mend stays.                                      signoff/pending (runs L6 and T8)
+   W8    Lane hold closes with 1.3 ps to spare at the fast corner (run L6),    open
+         after the ECO moved three cells, one of them a clock-tree delay
+         buffer, since its hold loop takes every cell on a failing path.
    W9    The flat timing run times port paths against the mean arrival over    open; port paths are judged by each
          all flat registers, lanes included, not the top's own, so its hold    level's sign-off run
          figures on port paths are not the top's.
-   W10   The lane's cached build ran its global route before the fallback to   open; the fallback acts only on overflow,
-         a full route was added to the stage, so a rebuild runs that stage     which the lane's incremental route did
-         again.                                                                not have
+   W10   The lane's cached build ran its global route before the fallback to   closed: runs L6 and T8 were built by make
+         a full route was added to the stage, so a rebuild runs that stage     signoff in a clean clone
+         again.
    W11   The top's drop analysis draws a hard block's whole current from one   open; the top's drop figure rests on the
          point of each of its supply pin shapes, on the block's centre line.   lane LEF's pin shapes, and the lane's own
          With each M6 strap one shape, run T7 read 4.71%; written as 5.4 um    grid is judged by the lane's run

@@ -52,6 +52,16 @@ global routing and DRC counts do not exist for any of them.
           on L5's views                                                            -859        so their parasitics were lost: rerun
    T7     T7a with distinct clock       final      26,658  81,313.7     +88.5      -58.8 /     sign-off: IR drop 4.7%, slew open;
           net names                                                                -3,772      flat hold -7.4 ps
+   T7i1   T7's DEF, lane supply straps  ir trial   \-      \-           \-         \-          drop 1.87% VDD, 1.30% VSS: adopted
+          as 5.4 um pin shapes
+   T7i2   T7i1, M8 at 12.5 um, bump     ir trial   \-      \-           \-         \-          drop 1.17% VDD, 0.92% VSS: adopted
+          grid centred
+   L6     lane, SRAM clock buffers,     final      54,543  10,772.9     +51.0      +16.1 / 0   sign-off OPEN: 25 pass, scan-enable
+          scan-input pads, slew margin                                                         slew open
+   T8a    top on L6, incremental        grt        \-      \-           \-         \-          GRT-0228 in repair_timing: stopped
+          repair at global route
+   T8     top on L6, repair on a full   final      26,465  81,300.6     +97.1      -15.3 /     see section 2.3
+          route, new mesh                                                          -828
    =====  ============================  =========  ======  ===========  =========  ==========  =====================================
 
 Areas of the lane runs are standard-cell area; the top's include the lanes'
@@ -61,6 +71,11 @@ trials under build/flow/trial), and the flow's own trial log is
 build/flow/trials.txt. L4 and T6 were made with the flow and RTL of
 commit 1c3c569, L5 and T7 with the RTL of that commit and the flow of
 commit fd98708 (the lane routed with the global-route stage of 398daf9).
+L6 and T8 were made by ``make signoff`` in a clean clone (THREADS=6): the
+lane and the top's stages to the tree with the flow of commit e4d026e, and
+the top from global route on with the flow of 1cf5058, which changed no
+input of the lane's stages (section 2.3). The same stages on 8 threads in
+the working build wrote byte-identical final DEFs at both levels.
 
 2 Run records
 =============
@@ -105,6 +120,100 @@ only.
    T7i2    T7i1 with M8 at 12.5 um, bumps centred       1.17%       0.92%
    ======  ===========================================  ==========  ==========
 
+2.2 Second pass: lane (L6)
+--------------------------
+
+L6 takes L4's placement again through the tree, global and detailed routing
+and the routed ECO, with four changes from L5: each SRAM clock pin gets a
+buffer of its own beside it, fed from the net above the nearest ungated
+leaf (in L5 two SRAMs 30 um away hung on one leaf and slowed its registers'
+clock edges to 73.8 ps at the typical corner); repair keeps a 20% slew
+margin; global route pads each scan input under 16 ps of hold slack with an
+RVT buffer (4,381 pads in one round, none left after it); and the lane LEF
+writes each M6 supply strap as 5.4 um shapes (648 a rail). Detailed
+routing converged to no violation (41.5 minutes on 8 threads, 55.3 on 6,
+189,161 um of wire). On extracted wires the routed lane missed hold by
+0.1 ps; the ECO moved a write-address flop and a clock-tree delay buffer
+(``delaybuf_2_clk``) to RVT, since its hold loop takes every cell on the
+path, and the scan-enable driver ``place2682`` to SLVT.
+
+.. table:: Lane after each stage (L6, flow figures, slow and fast corners in one session)
+
+   ==========  ======  ===========  ==============  ===============
+   Stage       Cells   Area (um2)   Func WNS (ps)   Hold WNS (ps)
+   ==========  ======  ===========  ==============  ===============
+   tree        50,132  10,450.0     +17.9           +2.9
+   global      54,543  10,772.9     +32.0           +9.0
+   routed      54,543  10,772.9     +51.8           -0.1
+   ECO         54,543  10,772.9     +51.0           +1.3
+   ==========  ======  ===========  ==============  ===============
+
+Sign-off (build/signoff_steps/signoff_lane.txt of the clean clone, excerpt
+in runs/signoff_lane.txt) ends OPEN with 25 checks passed: setup +50.3 ps
+and hold +1.3 ps in both modes, routing clean, DRC with no violation, LVS,
+equivalence, gate-level runs, mutants, IR drop 0.35% (2.4 mV), power
+32.53 mW, clock latency 259.3 ps and skew 38.0 ps, utilization 58.3%. The
+clock slew item of L5 is met. Slew is open: 40 scan-enable pins of the
+matched filter (41 at the fast corner) see 401 to 426 ps against 320. They
+hang on one 85-pin net from a BUFx12f_SL that runs 30 um on M2 to M4 only
+(53 M2, 101 M3 and 15 M4 segments in the DEF), and the static path report
+shows 39 ps at the driver and 131 ps of wire delay to the pins. Repair at
+global route did not buffer it. The working build's first sign-off of the
+same layout ended FAIL on two pending rows under which nothing failed any
+more (clock slew, and the old fast-corner slew row) and on the record check
+(cell area 7,190 against the recorded 6,873.7 um2); the rows were mended
+before the clean clone's run, which renewed the record.
+
+2.3 Second pass: top (T8a, T8) and flat timing
+----------------------------------------------
+
+T8a built the top on L6's views with the new mesh and the SRAM clock
+buffers. Its global-route stage stopped inside repair_timing, in the
+router's incremental mode: "[ERROR GRT-0228] Horizontal edge usage exceeds
+the maximum allowed. (69, 213) usage=65535 limit=3300", an edge count run
+below zero, after the same mode had overflowed in T7 (GRT-0116). The top's
+stage now repairs on the parasitics of a full route and routes every net
+again (flow/lib/global_route_full.tcl, commit 1cf5058); the lane keeps its
+incremental stage. T8 is that build: repair inserted 25 buffers for slew
+and 4 for hold, the second full route ended with no overflow (11.2% used,
+262,157 um), and detailed routing converged to no violation (47.4 minutes
+on 6 threads). The ECO moved two inverters and one buffer one Vt faster for
+slew and found no hold miss (func +97.1 ps, hold +1.4 ps, flow figures).
+
+Sign-off of T8 (build/signoff_steps/signoff_top.txt, excerpt in
+runs/signoff_top.txt) ends OPEN with 26 checks passed: setup +97.1 ps and
+hold +1.8 ps, DRC with no violation, LVS, routing, crossings, equivalence,
+gate-level runs, mutants (26 of 30 and 20 of 20), static drop 1.20% (VDD)
+and 0.96% (VSS) against 2%, power 144.9 mW. Open are slew, one pin
+(``place1880/A``, 326.3 ps at the slow corner against 320) on a net driven
+by a lane's output ``cand_data[129]``, which the routed ECO cannot swap, and
+levels, since the lane's own verdict is OPEN. DRC took 60 minutes of the
+run's 80.
+
+The pending rows that the clean clone's sign-off runs read named the
+working build's copies of these runs L6a and T8b; the working build's
+stages on 8 threads wrote the same final DEFs, byte for byte.
+
+Flat timing reads both levels' final netlists and sign-off's extracted
+SPEFs (scripts/flat_timing.sh; runs/flat_timing.txt holds an excerpt).
+
+.. table:: Flat timing and clock arrival over both levels (T8 on L6)
+
+   ======  =========  ===========  ========  ==============  ===========
+   Corner  Setup WNS  Hold WNS     Failing   Latest arrival  Spread
+           (ps)       (ps)         hold      (ps)            (ps)
+   ======  =========  ===========  ========  ==============  ===========
+   slow    +97.1      +18.5        0         506.0           87.0
+   fast    +326.4     -1.4         7         349.9           75.9
+   ======  =========  ===========  ========  ==============  ===========
+
+The scan-input pads took the flat hold miss from 7.4 ps at 111 endpoints
+(T7 on L5) to 1.4 ps at 7. The worst five that the report lists lie inside
+the lanes: the scan input of ``u_shifter.stage1_fraction_x[1]`` in each
+lane, fed from ``u_filter.g_line[1].stages[52]`` (-1.4 to -0.6 ps), and
+``u_filter.mid_score[8]``/D in lane 3 (-0.7 ps), a functional input that
+the pads do not cover. The check stands failed.
+
 2.4 Routed lane (L5)
 --------------------
 
@@ -146,7 +255,7 @@ applying them to the routed database in another removed all of them.
 .. image:: lane_final.png
    :width: 600
 
-The picture shows the final lane by unit, fillers left out.
+The picture (runs/lane_final.png, redrawn from run L6, whose layout differs from L5 by the changes of section 2.2) shows the final lane by unit, fillers left out.
 
 2.5 Routed top (T7) and flat timing
 -----------------------------------
@@ -199,7 +308,7 @@ top, which this pass did not make.
 .. image:: top_final.png
    :width: 600
 
-The picture shows the final top by unit, fillers left out.
+The picture (runs/top_final.png, redrawn from run T8) shows the final top by unit, fillers left out.
 
 2.6 Placement at both levels (L4, T6)
 -------------------------------------

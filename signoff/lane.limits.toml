@@ -24,3 +24,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.040]
+
+# Outline at RTL freeze: 54% utilization at 2:1
+[[goal]]
+figure = "die_area_um2"
+min = 19105
+max = 19106

@@ -73,3 +73,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cycles_per_tile"
 max = 1024
+
+# Outline at RTL freeze: 1.6:1 around four lanes and the spine
+[[goal]]
+figure = "die_area_um2"
+min = 99363
+max = 99364

@@ -88,7 +88,7 @@ $(FLOW)/$(1)/paths.key: $(FLOW)/$(1)/3_place.odb $(LIB_TCL) flow/lib/paths.tcl \
 $(FLOW)/$(1)/3_place_units.txt: $(FLOW)/$(1)/paths.key
 	$$(call run,$(1),paths,$(OPENROAD) flow/lib/paths.tcl)
 
-$(FLOW)/$(1)/picture.key: $(FLOW)/$(1)/3_place.odb flow/lib/picture.tcl flow/lib/picture.py FORCE
+$(FLOW)/$(1)/picture.key: $(FLOW)/$(1)/3_place.odb flow/lib/picture.tcl flow/lib/picture.py flow/lib/kit.tcl FORCE
 	$$(call key,flow/$(1)/setup.tcl,)
 
 $(FLOW)/$(1)/$(1)_place.png: $(FLOW)/$(1)/picture.key
@@ -96,9 +96,9 @@ $(FLOW)/$(1)/$(1)_place.png: $(FLOW)/$(1)/picture.key
 	klayout -zz -r flow/lib/picture.py -rd boxes=$$(@D)/$(1)_place.boxes -rd picture=$$@ \
 	    -rd width=1600 -rd height=$(3) > $$(@D)/logs/picture_klayout.log
 
-$(FLOW)/$(1)/4_cts.key: $(FLOW)/$(1)/3_place.odb $(LIB_TCL) flow/lib/cts.tcl flow/$(1)/clock.tcl \
+$(FLOW)/$(1)/4_cts.key: $(FLOW)/$(1)/3_place.odb $(LIB_TCL) flow/lib/cts.tcl flow/lib/scan.tcl flow/$(1)/clock.tcl \
         constraints/$(1)_func.sdc $(2) flow/$(1)/setup.tcl FORCE
-	$$(call key,flow/$(1)/setup.tcl,Blocks Clock)
+	$$(call key,flow/$(1)/setup.tcl,Blocks Scan Clock)
 
 $(FLOW)/$(1)/4_cts.odb: $(FLOW)/$(1)/4_cts.key
 	$$(call run,$(1),4_cts,$(OPENROAD) flow/lib/cts.tcl)
@@ -140,7 +140,7 @@ $(1)-grt:       $(FLOW)/$(1)/5_1_grt.odb
 $(1)-route:     $(FLOW)/$(1)/5_route.odb
 $(1)-eco:       $(FLOW)/$(1)/5_3_eco.odb
 $(1)-final:     $(FLOW)/$(1)/6_final.gds
-$(FLOW)/$(1)/$(1)_final.png: $(FLOW)/$(1)/6_final.gds flow/lib/picture.tcl flow/lib/picture.py
+$(FLOW)/$(1)/$(1)_final.png: $(FLOW)/$(1)/6_final.gds flow/lib/picture.tcl flow/lib/picture.py flow/lib/kit.tcl
 	$$(call run,$(1),picture_final,PICTURE_DB=6_final.odb PICTURE=$(1)_final $(OPENROAD) flow/lib/picture.tcl)
 	klayout -zz -r flow/lib/picture.py -rd boxes=$$(@D)/$(1)_final.boxes -rd picture=$$@ \
 	    -rd width=1600 -rd height=$(3) > $$(@D)/logs/picture_final_klayout.log
@@ -221,3 +221,4 @@ bumps: $(FLOW)/top/2_floorplan.odb scripts/bump_sources.tcl
 # Both levels to GDS, the sign-off runs and the project's own checks.
 signoff:
 	bash scripts/signoff.sh
+

@@ -42,7 +42,12 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # ----------------------------------------------------------------------------
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 5 [all_outputs]
+# The load and transition at the outputs are the top's: its worst extracted
+# load on a lane output was 36.4 fF at the slow corner and 36.5 fF at the
+# fast one (cand_data, run T8), and a 5 fF budget left one top pin 6 ps over
+# the slew limit behind a lane output.
+set_load 40 [all_outputs]
+set_max_transition 150 [all_outputs]
 
 # ----------------------------------------------------------------------------
 # Port budgets

@@ -151,8 +151,12 @@ registers, so the lane's insertion delay is not charged to them.
    ``scan_out``                          output         750         6,000
    ====================================  =============  ==========  ===========
 
-Every minimum delay is 0. Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and
-outputs carry 5 fF, as at the top.
+Every minimum delay is 0. Inputs are driven by a ``BUFx4_ASAP7_75t_L``.
+Each output carries 40 fF and must switch within 150 ps. The load is the
+top's worst extracted load on a lane output, 36.4 fF at the slow corner and
+36.5 fF at the fast one (``cand_data``, top run T8 on lane run L6; the mean
+was 9.5 fF), with 10% added. With the top's 5 fF output budget in its place,
+one top input behind a lane output saw 326 ps against the 320 ps limit.
 
 5 Lane power grid
 =================

@@ -29,7 +29,7 @@ modes      = ["func", "shift"]
 input_pct  = [0.0, 60.0]
 output_pct = [0.0, 60.0]
 driver     = "BUFx4_ASAP7_75t_L"
-load_ff    = 5.0
+load_ff    = 40.0
 
 # Scan flops and chains are added by the flow after synthesis
 [[inserted]]

@@ -67,6 +67,12 @@ set scan_chains {
 set sync_first_stage  *_sync.stage1*
 set chain_column      3.0
 
+# Scan enable tree: pins per leaf buffer and buffers per branch, with their
+# cells. Left to repair, the enable reached 85 pins from one buffer over
+# 30 um of M2 to M4 and broke the slew limit (run L6).
+set scan_enable_fanout {16 8}
+set scan_enable_cells  {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -84,12 +90,22 @@ set place_routability 1
 set setup_margin     10
 set hold_margin       6
 
-# Scan inputs read up to 8 ps worse at the fast corner in flat timing than
-# in the lane alone (runs T7 and L5), so global route pads each one whose
-# hold slack lies under this margin with a buffer of its own. On run L5's
-# global route, 346 scan inputs lay under 10 ps, 2,172 under 14 and 5,167
-# under 18.
-set scan_hold_margin 16
+# One buffer at the clock port drives both branches of the tree. Without it
+# the branches split at the port, so in flat timing the top's 80 ps wire to
+# the lane's pin lay past the last common point and its derates cost 9 ps of
+# hold that the lane alone did not see (runs L6 and T8).
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+
+# The chains are stitched again on the built tree, leaf by leaf, so that
+# shift paths seldom cross from one leaf to another. Stitched by location
+# only, 1,727 of 3,260 hold buffers and all 4,381 scan-input pads ended at
+# scan inputs (run L6).
+set chain_order       leaf
+set leaf_column       8.0
+
+# Scan inputs get no pad of their own. With the root buffer and chains
+# stitched by leaf, they take hold repair with the same margin as any input.
+set scan_hold_margin  0
 
 # Repair of slew keeps this margin (percent) below Liberty's limit, since
 # detailed routing adds to what global routing estimates: routed nets came

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/lib/setup.tcl
+source flow/lib/scan.tcl
 
 read_db $out_dir/3_place.odb
 read_constraints
@@ -31,6 +32,30 @@ utl::info FLW 20 "Took [llength $sram_pins] SRAM clock pins off the tree."
 # ----------------------------------------------------------------------------
 
 source flow/$level/clock.tcl
+
+# ----------------------------------------------------------------------------
+# Root buffer at the clock port
+# ----------------------------------------------------------------------------
+
+if {[info exists clock_root_buffer]} {
+    set port_net [[$block findBTerm clk] getNet]
+    set loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set master [[ord::get_db] findMaster $clock_root_buffer]
+    set root [odb::dbInst_create $block $master clkbuf_root]
+    set root_net [odb::dbNet_create $block clknet_root]
+    $root_net setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $root_net
+    }
+    [$root findITerm A] connect $port_net
+    [$root findITerm Y] connect $root_net
+    set pin_box [[$block findBTerm clk] getBBox]
+    set core [$block getCoreArea]
+    $root setLocation [expr {([$pin_box xMin] + [$pin_box xMax] - [$master getWidth]) / 2}] [$core yMin]
+    $root setPlacementStatus PLACED
+    utl::info FLW 24 "Root buffer clkbuf_root drives [llength $loads] clock pins."
+}
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins on the register tree
@@ -122,6 +147,19 @@ proc hang_sram_pins {sram_pins} {
 }
 
 hang_sram_pins $sram_pins
+
+# ----------------------------------------------------------------------------
+# Scan chains on the built tree
+# ----------------------------------------------------------------------------
+
+if {[info exists chain_order] && $chain_order eq "leaf"} {
+    set chains [stitch_scan_chains $scan_chains $sync_first_stage $leaf_column 1]
+    set listing [open $out_dir/4_cts_scan_chains.txt w]
+    foreach chain $chains {
+        puts $listing [format "chain %-2s clock %-5s flops %6d  first %s  last %s" {*}$chain]
+    }
+    close $listing
+}
 
 # ----------------------------------------------------------------------------
 # Port budgets on the built tree

@@ -37,6 +37,10 @@ foreach chain $chains {
 }
 close $listing
 
+if {[info exists scan_enable_fanout]} {
+    build_scan_enable_tree {*}$scan_enable_fanout {*}$scan_enable_cells
+}
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------

@@ -101,9 +101,56 @@ proc loop_order {flops port_x column_width} {
     return $ordered
 }
 
+# Flops ordered clock leaf by clock leaf, once the tree is built. The leaves
+# follow one another along the loop that loop_order gives their drivers, and
+# the flops of a leaf follow the nearest unvisited flop. A chain then leaves
+# one leaf for another only at the end of a leaf, so its shift paths seldom
+# see the skew between leaves and need few hold buffers.
+proc leaf_order {flops port_x column_width} {
+    set by_leaf {}
+    foreach flop $flops {
+        dict lappend by_leaf [[$flop findITerm CLK] getNet] $flop
+    }
+    set drivers {}
+    foreach net [dict keys $by_leaf] {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            utl::error FLW 4 "Clock net [$net getName] of a scan flop has no driver."
+        }
+        lappend drivers $driver
+        dict set leaf_of $driver $net
+    }
+    set ordered {}
+    set drivers [loop_order $drivers $port_x $column_width]
+    lassign [[lindex $drivers 0] getLocation] last_x last_y
+    foreach driver $drivers {
+        set left [dict get $by_leaf [dict get $leaf_of $driver]]
+        while {[llength $left]} {
+            set best 0
+            set best_distance -1
+            set index 0
+            foreach flop $left {
+                lassign [$flop getLocation] x y
+                set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+                if {$best_distance < 0 || $distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+                incr index
+            }
+            set flop [lindex $left $best]
+            lappend ordered $flop
+            lassign [$flop getLocation] last_x last_y
+            set left [lreplace $left $best $best]
+        }
+    }
+    return $ordered
+}
+
 # Chains are {index clock scan_in scan_out} entries. The flops of a clock are
-# split across its chains in bands along y, and each band is one loop.
-proc stitch_scan_chains {chains avoid_last column_width} {
+# split across its chains in bands along y, and each band is one loop. With
+# by_leaf set, the chains are stitched again on the built clock tree.
+proc stitch_scan_chains {chains avoid_last column_width {by_leaf 0}} {
     set block [ord::get_db_block]
     set column_dbu [expr {int($column_width * [$block getDbUnitsPerMicron])}]
 
@@ -135,7 +182,11 @@ proc stitch_scan_chains {chains avoid_last column_width} {
             set position [lsearch -exact $own $chain]
             set band [lrange $banded [expr {$position * $size}] [expr {($position + 1) * $size - 1}]]
             set port_x [[[$block findBTerm $scan_in] getBBox] xMin]
-            set order [loop_order $band $port_x $column_dbu]
+            if {$by_leaf} {
+                set order [leaf_order $band $port_x $column_dbu]
+            } else {
+                set order [loop_order $band $port_x $column_dbu]
+            }
 
             # A chain must not end on a synchronizer's first stage.
             set turns 0
@@ -145,6 +196,7 @@ proc stitch_scan_chains {chains avoid_last column_width} {
 
             set previous [[$block findBTerm $scan_in] getNet]
             foreach flop $order {
+                [$flop findITerm SI] disconnect
                 [$flop findITerm SI] connect $previous
                 set previous [[$flop findITerm QN] getNet]
             }
@@ -164,4 +216,109 @@ proc stitch_scan_chains {chains avoid_last column_width} {
     }
     eliminate_dead_logic
     return $report
+}
+
+# Splits {x y object} items in halves across the longer side of their box
+# until no part holds more than the given count.
+proc split_by_location {items count} {
+    if {[llength $items] <= $count} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $count] \
+                   [split_by_location [lrange $sorted $half end] $count]]
+}
+
+# Scan enable reaches every scan flop and clock gate through a tree of
+# buffers planned here, not through what repair leaves: leaf buffers drive at
+# most leaf_fanout pins of one neighbourhood, and each level above drives at
+# most branch_fanout buffers, each placed at the centre of its loads.
+proc build_scan_enable_tree {leaf_fanout branch_fanout leaf_master branch_master} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set net [[$block findBTerm scan_en] getNet]
+    # The port buffer's output carries the pins.
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    }
+
+    # Buffers that timing-driven placement put on the enable are taken out.
+    set items {}
+    set removed 0
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set name [[$inst getMaster] getName]
+            if {[string match BUF* $name]} {
+                set output [[$inst findITerm Y] getNet]
+                lappend nets $output
+                continue
+            }
+            if {[string match INV* $name]} {
+                utl::error FLW 6 "Scan enable passes an inverter, [$inst getName]."
+            }
+            lassign [$iterm getAvgXY] found x y
+            lappend items [list $x $y $iterm]
+        }
+        if {$current ne $net} {
+            set driver [driver_of $current]
+            foreach iterm [$current getITerms] {
+                $iterm disconnect
+            }
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $current
+            incr removed
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+        }
+    }
+    utl::info FLW 7 "Scan enable: $removed buffers taken out, [llength $items] pins."
+    set level 0
+    set count $leaf_fanout
+    set master [$db findMaster $leaf_master]
+    while {[llength $items] > $branch_fanout} {
+        set next {}
+        set index 0
+        foreach group [split_by_location $items $count] {
+            set name scan_enable_${level}_$index
+            set buffer [odb::dbInst_create $block $master $name]
+            set output [odb::dbNet_create $block ${name}_net]
+            set xs [lmap item $group {lindex $item 0}]
+            set ys [lmap item $group {lindex $item 1}]
+            set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+            set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+            foreach item $group {
+                set iterm [lindex $item 2]
+                $iterm disconnect
+                $iterm connect $output
+            }
+            [$buffer findITerm Y] connect $output
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            lappend next [list $x $y [$buffer findITerm A]]
+            incr index
+        }
+        utl::info FLW 5 "Scan enable level $level: $index buffers for [llength $items] loads."
+        set items $next
+        set count $branch_fanout
+        set master [$db findMaster $branch_master]
+        incr level
+    }
+    foreach item $items {
+        [lindex $item 2] disconnect
+        [lindex $item 2] connect $net
+    }
 }

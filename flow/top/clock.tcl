@@ -60,17 +60,25 @@ set centre_y [lindex $trunk_points end]
 # Lane clock pins and spine root
 # ----------------------------------------------------------------------------
 
-# The lanes' clock pins sit around the centre and take the trunk directly.
-# The spine's registers hang below a delay chain that makes up for the
-# lanes' own insertion.
+# The lanes' clock pins sit around the centre, each behind a buffer of its
+# own beside the pin. Driven together from the trunk's last buffer, the four
+# pins saw 124 to 142 ps edges over 100 fF of wire (run T8). The spine's
+# registers hang below a delay chain that makes up for the lanes' own
+# insertion.
 set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
+set lane_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set spine_net [clock_net clk_spine]
 set chain_head [place_clock_buffer clk_delay_0 $delay_master $centre_x $centre_y $centre_net $spine_net]
 set lane_pins {}
 foreach iterm $sinks {
     $iterm disconnect
     if {[[$iterm getInst] getMaster] eq [$db findMaster dde_lane]} {
-        $iterm connect $centre_net
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set lane_index [llength $lane_pins]
+        set lane_net [clock_net clk_lane_net_$lane_index]
+        place_clock_buffer clk_lane_$lane_index $lane_master [expr {double($pin_x) / $dbu}] \
+            [expr {double($pin_y) / $dbu}] $centre_net $lane_net
+        $iterm connect $lane_net
         lappend lane_pins [[$iterm getInst] getName]/clk
     } else {
         $iterm connect $spine_net

@@ -82,7 +82,15 @@ done
 # Verdicts
 # ----------------------------------------------------------------------------
 
-# A check passes only when every corner ran and printed its PASS line.
+# A check passes only when both corners ran and printed their PASS lines.
+missing=""
+for corner in slow fast; do
+    case " $corners " in
+        *" $corner "*) ;;
+        *) missing="$missing $corner" ;;
+    esac
+done
+
 failed=0
 for check in timing skew; do
     case $check in
@@ -107,6 +115,10 @@ for check in timing skew; do
         [ "$4" = PASS ] || verdict=FAIL
         shift 4
         text="$text  $corner $*"
+    done
+    for corner in $missing; do
+        verdict=FAIL
+        text="$text  $corner not run: not asked for"
     done
     echo "$verdict $name$text"
     [ $verdict = PASS ] || failed=1

@@ -17,8 +17,10 @@ set unannotated_limit  0
 set worst_count        5
 set crossing_window    100
 
-# Registers of the core domain that the arrival check expects, all rising
+# Registers of the core domain that the arrival check expects, all rising.
+# Only top registers may sit in the other domain.
 set core_clock         clk
+set other_clocks       {pclk}
 set sram_master        fakeram_256x64
 set sram_clock_pin     clk
 set lane_master        dde_lane
@@ -230,6 +232,9 @@ foreach {check side} {setup max hold min} {
     set path_ends [find_timing_paths -path_delay $side -sort_by_slack \
                        -group_path_count $crossing_window -endpoint_path_count 1]
     set path_ends [lrange $path_ends 0 [expr {$crossing_window - 1}]]
+    if {![llength $path_ends]} {
+        stop "no $check paths at the $corner corner"
+    }
     set crossing 0
     set shown_crossing 0
     set rows {}
@@ -306,20 +311,28 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     dict set sinks $name [list $pin flop]
 }
 
-# A pin's arrival is the rising edge's midway between its early and late
-# derated arrivals, as the port budgets count it.
+# A pin's insertion delay is its late derated arrival of the rising edge.
+# The spread is taken between the midway points of the early and late
+# arrivals, as the port budgets count them, because the derate on the
+# shared part of the tree moves every pin alike.
 set groups {}
 set other_domain 0
 set unclocked {}
+set stray {}
 dict for {name entry} $sinks {
     lassign $entry pin kind
-    set clocks [lmap one [get_property $pin clocks] {get_name $one}]
+    set clocks [lsort [lmap one [get_property $pin clocks] {get_name $one}]]
     if {![llength $clocks]} {
         lappend unclocked $name
         continue
     }
-    if {$core_clock ni $clocks} {
-        incr other_domain
+    set region [region $name]
+    if {$clocks ne [list $core_clock]} {
+        if {$region eq "top" && $kind eq "flop" && [llength $clocks] == 1 && $clocks in $other_clocks} {
+            incr other_domain
+        } else {
+            lappend stray "$name ([join $clocks {, }])"
+        }
         continue
     }
     set late  [get_property $pin arrival_max_rise]
@@ -328,12 +341,14 @@ dict for {name entry} $sinks {
         stop "$name has no arrival of $core_clock"
     }
     set arrival [expr {($early + $late) / 2.0}]
-    set region [region $name]
     set group [expr {$region eq "top" ? "top" : "lane [string range $region [string length u_lane] end]"}]
-    dict lappend groups "$group [expr {$kind eq "sram" ? "SRAMs" : "flops"}]" [list $arrival $name]
+    dict lappend groups "$group [expr {$kind eq "sram" ? "SRAMs" : "flops"}]" [list $arrival $late $name]
 }
 if {[llength $unclocked]} {
     stop "[llength $unclocked] register clock pins have no clock, first [lindex $unclocked 0]"
+}
+if {[llength $stray]} {
+    stop "[llength $stray] lane, SRAM or top clock pins are not clocked by $core_clock alone or by one of $other_clocks, first [lindex $stray 0]"
 }
 
 set expected [list "top flops" "top SRAMs"]
@@ -344,9 +359,9 @@ foreach lane $lanes {
 
 set skew_file [open $report_dir/skew_$corner.rpt w]
 set pin_file  [open $report_dir/arrivals_$corner.txt w]
-puts $skew_file "Clock $core_clock arrivals at the $corner corner in ps (rising edge, midway between early and late)"
+puts $skew_file "Clock $core_clock arrivals at the $corner corner in ps (rising edge; midway between early and late, and late)"
 puts $skew_file ""
-puts $skew_file [format "%-14s %6s %8s %8s %8s  %-40s %s" group pins min max mean earliest latest]
+puts $skew_file [format "%-14s %6s %8s %8s %8s %8s  %-40s %s" group pins min max mean "max late" earliest latest]
 set all {}
 foreach group $expected {
     if {![dict exists $groups $group]} {
@@ -354,27 +369,30 @@ foreach group $expected {
     }
     set sorted [lsort -real -index 0 [dict get $groups $group]]
     set values [lmap one $sorted {lindex $one 0}]
+    set lates  [lsort -real [lmap one $sorted {lindex $one 1}]]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    puts $skew_file [format "%-14s %6d %8.1f %8.1f %8.1f  %-40s %s" $group [llength $values] \
-        [lindex $values 0] [lindex $values end] $mean \
-        [lindex $sorted 0 1] [lindex $sorted end 1]]
+    puts $skew_file [format "%-14s %6d %8.1f %8.1f %8.1f %8.1f  %-40s %s" $group [llength $values] \
+        [lindex $values 0] [lindex $values end] $mean [lindex $lates end] \
+        [lindex $sorted 0 2] [lindex $sorted end 2]]
     foreach one $sorted {
-        puts $pin_file [format "%8.1f  %-14s %s" [lindex $one 0] $group [lindex $one 1]]
+        puts $pin_file [format "%8.1f %8.1f  %-14s %s" [lindex $one 0] [lindex $one 1] $group [lindex $one 2]]
         lappend all $one
     }
 }
 close $pin_file
 
 set all [lsort -real -index 0 $all]
-lassign [lindex $all 0] earliest earliest_pin
-lassign [lindex $all end] latest latest_pin
-set spread [expr {$latest - $earliest}]
+lassign [lindex $all 0] earliest earliest_late earliest_pin
+lassign [lindex $all end] last last_late last_pin
+set spread [expr {$last - $earliest}]
+lassign [lindex [lsort -real -index 1 $all] end] latest_midway latest latest_pin
 puts $skew_file ""
 puts $skew_file [format "Earliest  %8.1f  %s" $earliest $earliest_pin]
-puts $skew_file [format "Latest    %8.1f  %s" $latest $latest_pin]
+puts $skew_file [format "Last      %8.1f  %s" $last $last_pin]
 puts $skew_file [format "Spread    %8.1f" $spread]
+puts $skew_file [format "Latest    %8.1f  %s (late arrival)" $latest $latest_pin]
 puts $skew_file [format "Limits    latest %.0f, spread %.0f" $latency_limit $skew_limit]
-puts $skew_file "Pins      [llength $all], with $other_domain more in other clock domains"
+puts $skew_file "Pins      [llength $all] on $core_clock, with $other_domain top flops on [join $other_clocks {, }]"
 close $skew_file
 
 set verdict [expr {$latest <= $latency_limit && $spread <= $skew_limit ? "PASS" : "FAIL"}]

@@ -103,6 +103,20 @@ grep -q '^RESULT skew slow FAIL ' "$log" || fail "bad_constraints: no skew resul
 grep -q -E '^Latest +[0-9.]+  u_lane2/' "$work/bad_constraints_reports/skew_slow.rpt" || \
     fail "bad_constraints: the latest pin is not in lane 2"
 
+# ----------------------------------------------------------------------------
+# A lane SRAM on a clock of its own
+# ----------------------------------------------------------------------------
+
+# Its pin leaves the core domain, which must stop the run rather than drop
+# the pin from the arrivals.
+stray_sdc=$work/stray_func.sdc
+cp constraints/top_func.sdc "$stray_sdc"
+echo 'create_clock -name stray -period 1250 [get_pins u_lane1/u_ref.u_macro/clk]' >> "$stray_sdc"
+expect_failure stray_clock --lane "$lane_out" --top "$top_out" --sdc "$stray_sdc" \
+    --reports "$work/stray_clock_reports"
+grep -q 'not run: .*not clocked by clk alone.* u_lane1/u_ref.u_macro/clk (' "$work/stray_clock.out" || \
+    fail "stray_clock: not stopped for the SRAM clock pin"
+
 if [ $errors -eq 0 ]; then
     echo "SELFTEST PASS flat checks failed on every bad input"
 fi

@@ -1,22 +1,24 @@
 #!/usr/bin/env bash
 # ============================================================================
-# layout_figures.sh : run the layout figures on one database
+# layout_figures.sh : run the layout figures on one level
 # ============================================================================
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-if [ $# -lt 2 ]; then
-    echo "usage: $0 lane|top DATABASE [LANE_LEF]" >&2
-    exit 2
-fi
+usage="usage: $0 lane FINAL_DATABASE PLACED_DATABASE | top FINAL_DATABASE [LANE_LEF]"
+case ${1:-}:$# in
+    lane:3)   placed=$3; lane_lef=build/flow/lane/dde_lane.lef ;;
+    top:2)    placed=""; lane_lef=build/flow/lane/dde_lane.lef ;;
+    top:3)    placed=""; lane_lef=$3 ;;
+    *)        echo "$usage" >&2; exit 2 ;;
+esac
 level=$1
 database=$2
-lane_lef=${3:-build/flow/lane/dde_lane.lef}
 log_dir=${LAYOUT_LOG_DIR:-build/layout_figures}
 log=$log_dir/${level}_$(basename "$database" .odb).log
 mkdir -p "$log_dir"
 
-LAYOUT_LEVEL=$level LAYOUT_DB=$database LAYOUT_LANE_LEF=$lane_lef \
+LAYOUT_LEVEL=$level LAYOUT_DB=$database LAYOUT_PLACED=$placed LAYOUT_LANE_LEF=$lane_lef \
     openroad -no_init -no_splash -exit -threads 4 scripts/layout_figures.tcl > "$log" 2>&1
 status=$?
 

@@ -9,6 +9,7 @@ set db_file $::env(LAYOUT_DB)
 if {$level ni {lane top}} {
     error "unknown level $level"
 }
+set placed_file [expr {$level eq "lane" ? $::env(LAYOUT_PLACED) : ""}]
 
 # ----------------------------------------------------------------------------
 # Limits
@@ -16,9 +17,9 @@ if {$level ni {lane top}} {
 
 set slvt_suffix        _ASAP7_75t_SL
 set slvt_limit         35.0
-# The outline is sized at 54% of the synthesized area and the clock tree and
-# repair buffers add cells afterwards, so the final layout is held to 49..62%.
-set utilization_range  {49.0 62.0}
+# The outline is sized at 54% of the placed lane, so utilization is judged
+# on the placed database. The final layout is reported beside it.
+set utilization_range  {53.0 55.0}
 set aspect_target      2.0
 set aspect_tolerance   1.0
 set lane_master        dde_lane
@@ -32,7 +33,7 @@ set views [list $tech_lef {*}$cell_lefs $sram_lef]
 if {$level eq "top"} {
     lappend views $::env(LAYOUT_LANE_LEF)
 }
-foreach file [concat $views [list $db_file]] {
+foreach file [concat $views [list $db_file] $placed_file] {
     if {![file readable $file]} {
         error "cannot read $file"
     }
@@ -87,43 +88,47 @@ proc nearest {box others} {
 
 # Fill and decap (CORE SPACER) are left out everywhere, and the SLVT share
 # counts logic cells alone, without taps and ties.
-set logic_count  0
-set logic_area   0.0
-set slvt_count   0
-set slvt_area    0.0
-set support_area 0.0
-set macro_area   0.0
-set lanes        {}
-set macros       {}
-set cell_boxes   {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set box    [$inst getBBox]
-    if {[$master isBlock]} {
-        if {[$master getName] eq $lane_master} {
-            lappend lanes $inst
-        } else {
-            lappend macros $inst
-            set macro_area [expr {$macro_area + [area $box]}]
-        }
-        continue
-    }
-    switch -- [$master getType] {
-        CORE {
-            incr logic_count
-            set logic_area [expr {$logic_area + [area $box]}]
-            if {[string match *$slvt_suffix [$master getName]]} {
-                incr slvt_count
-                set slvt_area [expr {$slvt_area + [area $box]}]
-            }
-            lappend cell_boxes $box
-        }
-        CORE_WELLTAP - CORE_TIEHIGH - CORE_TIELOW {
-            set support_area [expr {$support_area + [area $box]}]
-            lappend cell_boxes $box
-        }
-    }
+proc counted {master} {
+    return [expr {[$master isBlock] || [$master getType] in {CORE CORE_WELLTAP CORE_TIEHIGH CORE_TIELOW}}]
 }
+
+proc cell_areas {block} {
+    global lane_master slvt_suffix
+    set areas [dict create logic_count 0 logic_area 0.0 slvt_count 0 slvt_area 0.0 \
+        support_area 0.0 macro_area 0.0 lanes {} macros {} cell_boxes {}]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set box    [$inst getBBox]
+        if {[$master isBlock]} {
+            if {[$master getName] eq $lane_master} {
+                dict lappend areas lanes $inst
+            } else {
+                dict lappend areas macros $inst
+                dict set areas macro_area [expr {[dict get $areas macro_area] + [area $box]}]
+            }
+            continue
+        }
+        switch -- [$master getType] {
+            CORE {
+                dict incr areas logic_count
+                dict set areas logic_area [expr {[dict get $areas logic_area] + [area $box]}]
+                if {[string match *$slvt_suffix [$master getName]]} {
+                    dict incr areas slvt_count
+                    dict set areas slvt_area [expr {[dict get $areas slvt_area] + [area $box]}]
+                }
+                dict lappend areas cell_boxes $box
+            }
+            CORE_WELLTAP - CORE_TIEHIGH - CORE_TIELOW {
+                dict set areas support_area [expr {[dict get $areas support_area] + [area $box]}]
+                dict lappend areas cell_boxes $box
+            }
+        }
+    }
+    return $areas
+}
+
+set final [cell_areas $block]
+dict with final {}
 if {$logic_count == 0 || $logic_area <= 0.0} {
     error "no logic cells in $db_file"
 }
@@ -138,21 +143,133 @@ puts [format "     %d of %d logic cells, %.2f%% by count, %.1f of %.1f um2" \
     $slvt_count $logic_count [expr {100.0 * $slvt_count / $logic_count}] $slvt_area $logic_area]
 
 # ----------------------------------------------------------------------------
-# Lane outline
+# Lane utilization
 # ----------------------------------------------------------------------------
+
+# Both figures count taps and ties with the cells and leave fill and decap
+# out. The final layout's growth is split by the names that the clock tree
+# builder, hold repair, scan-input padding and electrical repair give their
+# cells, and by cells that changed master.
+set growth_causes {
+    clock   {^(clkbuf|clkload|clk_|delaybuf)}   "clock buffers"
+    hold    {^hold[0-9]}                        "hold buffers"
+    scan    {^scanhold_}                        "scan-input pads"
+    repair  {^(rebuffer|split|wire|clone|place|max_cap|max_length|fanout|load_slew|input|output)[0-9]} "repair buffers"
+}
+
+proc cause_of {name} {
+    global growth_causes
+    foreach {cause pattern label} $growth_causes {
+        if {[regexp $pattern $name]} {
+            return $cause
+        }
+    }
+    return other
+}
+
+proc utilization_of {areas core_area} {
+    return [expr {100.0 * ([dict get $areas logic_area] + [dict get $areas support_area] +
+                           [dict get $areas macro_area]) / $core_area}]
+}
 
 if {$level eq "lane"} {
     set core [$block getCoreArea]
     if {[$core dx] <= 0 || [$core dy] <= 0 || [llength $macros] == 0} {
         error "no core area or no macro in $db_file"
     }
-    set core_area   [area $core]
-    set utilization [expr {100.0 * ($logic_area + $support_area + $macro_area) / $core_area}]
+    set core_area [area $core]
+
+    set placed_db [odb::dbDatabase_create]
+    odb::read_db $placed_db $placed_file
+    set placed_chip [$placed_db getChip]
+    if {$placed_chip eq "NULL" || [$placed_chip getBlock] eq "NULL"} {
+        error "no block in $placed_file"
+    }
+    set placed_block [$placed_chip getBlock]
+    set placed_core  [$placed_block getCoreArea]
+    if {[$placed_block getDbUnitsPerMicron] != $dbu || [$placed_core xMin] != [$core xMin] ||
+        [$placed_core yMin] != [$core yMin] || [$placed_core xMax] != [$core xMax] ||
+        [$placed_core yMax] != [$core yMax]} {
+        error "the core of $placed_file differs from that of $db_file, so they are not one lane"
+    }
+    set placed [cell_areas $placed_block]
+    if {[dict get $placed logic_count] == 0 || [llength [dict get $placed macros]] == 0} {
+        error "no logic cells or no macro in $placed_file"
+    }
+
+    set utilization [utilization_of $placed $core_area]
     lassign $utilization_range low high
     verdict lane_utilization [expr {$utilization >= $low && $utilization <= $high}] \
         [format "%.2f%%" $utilization] "$low..$high%"
-    puts [format "     cells %.1f, taps and ties %.1f, %d macros %.1f, core %.1f um2" \
-        $logic_area $support_area [llength $macros] $macro_area $core_area]
+    puts [format "     placed %s: cells %.1f, taps and ties %.1f, %d macros %.1f, core %.1f um2" \
+        [file tail $placed_file] [dict get $placed logic_area] [dict get $placed support_area] \
+        [llength [dict get $placed macros]] [dict get $placed macro_area] $core_area]
+    set final_utilization [utilization_of $final $core_area]
+    puts [format "     final %s: %.2f%%, cells %.1f, taps and ties %.1f (fill and decap not counted)" \
+        [file tail $db_file] $final_utilization $logic_area $support_area]
+
+    # Cells by name in both databases
+    set cells {}
+    foreach inst [$placed_block getInsts] {
+        if {![counted [$inst getMaster]]} continue
+        dict set cells [$inst getName] [list [area [$inst getBBox]] [[$inst getMaster] getName]]
+    }
+    set split [dict create]
+    foreach {cause pattern label} [concat $growth_causes {other {} "other cells"}] {
+        dict set split $cause [dict create added 0 removed 0 area 0.0]
+    }
+    set resized 0
+    set resized_area 0.0
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![counted $master]} continue
+        set name [$inst getName]
+        set size [area [$inst getBBox]]
+        if {![dict exists $cells $name]} {
+            set cause [cause_of $name]
+            dict update split $cause entry {
+                dict incr entry added
+                dict set entry area [expr {[dict get $entry area] + $size}]
+            }
+            continue
+        }
+        lassign [dict get $cells $name] placed_size placed_master
+        dict unset cells $name
+        if {$placed_master ne [$master getName]} {
+            if {abs($size - $placed_size) > 1e-6} {
+                incr resized
+                set resized_area [expr {$resized_area + $size - $placed_size}]
+            } else {
+                incr swapped
+            }
+        }
+    }
+    dict for {name entry} $cells {
+        set cause [cause_of $name]
+        dict update split $cause cause_entry {
+            dict incr cause_entry removed
+            dict set cause_entry area [expr {[dict get $cause_entry area] - [lindex $entry 0]}]
+        }
+    }
+
+    set growth [expr {($logic_area + $support_area + $macro_area) -
+                      ([dict get $placed logic_area] + [dict get $placed support_area] + [dict get $placed macro_area])}]
+    set accounted $resized_area
+    puts [format "     growth %+.1f um2, %+.2f points of the core:" $growth [expr {100.0 * $growth / $core_area}]]
+    foreach {cause pattern label} [concat $growth_causes {other {} "other cells"}] {
+        set entry [dict get $split $cause]
+        set accounted [expr {$accounted + [dict get $entry area]}]
+        if {$cause eq "other" && [dict get $entry added] == 0 && [dict get $entry removed] == 0} continue
+        puts [format "       %-16s %6d added   %5d removed   %+9.1f um2 %+6.2f points" $label \
+            [dict get $entry added] [dict get $entry removed] [dict get $entry area] \
+            [expr {100.0 * [dict get $entry area] / $core_area}]]
+    }
+    puts [format "       %-16s %6d resized %5d same area %+9.1f um2 %+6.2f points" "resizing" \
+        $resized $swapped $resized_area [expr {100.0 * $resized_area / $core_area}]]
+    if {abs($accounted - $growth) > 0.01} {
+        error [format "the causes add up to %.3f um2 and the growth is %.3f um2" $accounted $growth]
+    }
 
     set aspect    [expr {double([$core dx]) / [$core dy]}]
     set deviation [expr {100.0 * abs($aspect / $aspect_target - 1.0)}]

@@ -5,9 +5,10 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-lane_db=${1:-build/flow/lane/3_place.odb}
-top_db=${2:-build/flow/top/3_place.odb}
-out=build/layout_figures/selftest
+lane_db=${1:-build/flow/lane/6_final.odb}
+top_db=${2:-build/flow/top/6_final.odb}
+placed_db=${3:-$(dirname "$lane_db")/3_place.odb}
+out=${LAYOUT_SELFTEST:-build/layout_figures/selftest}
 mkdir -p "$out"
 export LAYOUT_LOG_DIR=$out
 
@@ -35,9 +36,21 @@ switch -- $change {
             }
         }
     }
-    lane_wide - lane_squat {
-        # Die and core grown by 15% both ways, or reshaped at equal area
-        set scale [dict get {lane_wide {1.15 1.15} lane_squat {0.9 1.1}} $change]
+    lane_sparse {
+        # Every tenth logic cell removed
+        set count 0
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getType] ne "CORE"} continue
+            incr count
+            if {$count % 10 == 0} {
+                odb::dbInst_destroy $inst
+            }
+        }
+    }
+    lane_wide - lane_dense - lane_squat {
+        # Die and core grown by 15% or shrunk by 2% both ways, or reshaped
+        # at equal area
+        set scale [dict get {lane_wide {1.15 1.15} lane_dense {0.98 0.98} lane_squat {0.9 1.1}} $change]
         foreach {get put} {getDieArea setDieArea getCoreArea setCoreArea} {
             set box [$block $get]
             $block $put [odb::Rect x [$box xMin] [$box yMin] \
@@ -61,9 +74,12 @@ write_db $::env(OUT)/$change.odb
 TCL
 
 rm -f "$out"/*.odb "$out"/*.log
-for change in lane_slvt lane_wide lane_squat top_channel; do
-    source_db=$lane_db
-    [ $change = top_channel ] && source_db=$top_db
+for change in lane_slvt lane_sparse lane_wide lane_dense lane_squat top_channel; do
+    case $change in
+        lane_slvt)   source_db=$lane_db ;;
+        top_channel) source_db=$top_db ;;
+        *)           source_db=$placed_db ;;
+    esac
     CHANGE=$change SOURCE_DB=$source_db OUT=$out \
         openroad -no_init -no_splash -exit -threads 4 "$out/make_bad.tcl" > "$out/make_$change.log" 2>&1 || {
         tail -n 20 "$out/make_$change.log"
@@ -98,21 +114,26 @@ expect() {
 }
 
 # Good databases first, so that each failure below comes from its change
-expect CLEAN all              lane "$lane_db"
+expect CLEAN all              lane "$lane_db" "$placed_db"
 expect CLEAN all              top  "$top_db"
-expect PASS  lane_utilization lane "$lane_db"
-expect PASS  lane_aspect      lane "$lane_db"
+expect PASS  lane_utilization lane "$lane_db" "$placed_db"
+expect PASS  lane_aspect      lane "$lane_db" "$placed_db"
 expect PASS  channel_width    top  "$top_db"
 
-expect FAIL  slvt_share       lane "$out/lane_slvt.odb"
-expect FAIL  lane_utilization lane "$out/lane_wide.odb"
-expect PASS  lane_aspect      lane "$out/lane_wide.odb"
-expect FAIL  lane_aspect      lane "$out/lane_squat.odb"
-expect PASS  lane_utilization lane "$out/lane_squat.odb"
+# A changed outline is given as both databases, so that they share a core.
+expect FAIL  slvt_share       lane "$out/lane_slvt.odb" "$placed_db"
+expect FAIL  lane_utilization lane "$lane_db" "$out/lane_sparse.odb"
+expect FAIL  lane_utilization lane "$out/lane_wide.odb" "$out/lane_wide.odb"
+expect PASS  lane_aspect      lane "$out/lane_wide.odb" "$out/lane_wide.odb"
+expect FAIL  lane_utilization lane "$out/lane_dense.odb" "$out/lane_dense.odb"
+expect FAIL  lane_aspect      lane "$out/lane_squat.odb" "$out/lane_squat.odb"
+expect PASS  lane_utilization lane "$out/lane_squat.odb" "$out/lane_squat.odb"
 expect FAIL  channel_width    top  "$out/top_channel.odb"
 
 # Inputs that cannot be judged
-expect FAIL  layout_figures   lane "$out/missing.odb"
+expect FAIL  layout_figures   lane "$out/missing.odb" "$placed_db"
+expect FAIL  layout_figures   lane "$lane_db" "$out/missing.odb"
+expect FAIL  layout_figures   lane "$lane_db" "$out/lane_wide.odb"
 expect FAIL  layout_figures   top  "$lane_db"
 expect FAIL  layout_figures   top  "$top_db" "$out/missing.lef"
 

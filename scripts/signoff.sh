@@ -35,7 +35,7 @@ step signoff_top verdict "PASS|OPEN" "$out/signoff_top.txt" signoff/top.toml -j 
 # own checks on the final layouts
 step flat_timing bash scripts/flat_timing.sh
 step scan_shift python3 scripts/scan_shift/run.py
-step layout_lane bash scripts/layout_figures.sh lane build/flow/lane/6_final.odb
+step layout_lane bash scripts/layout_figures.sh lane build/flow/lane/6_final.odb build/flow/lane/3_place.odb
 step layout_top bash scripts/layout_figures.sh top build/flow/top/6_final.odb build/flow/lane/dde_lane.lef
 step loop_latency python3 tests/loop_latency/loop_latency.py
 step reset_xcheck python3 tests/reset_xcheck/run.py

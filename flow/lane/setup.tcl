@@ -80,6 +80,11 @@ set scan_enable_cells  {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 set place_density    0.62
 set place_routability 1
 
+# Output ports are buffered with a cell that drives the top's 40 fF within
+# the outputs' 150 ps. Repair does not resize port buffers, so the default
+# BUFx2 stayed and reached 311 ps at the slow corner (run L7).
+set output_buffer    BUFx12f_ASAP7_75t_L
+
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------

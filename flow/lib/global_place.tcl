@@ -12,7 +12,12 @@ read_constraints
 # Port buffers
 # ----------------------------------------------------------------------------
 
-buffer_ports
+if {[info exists output_buffer]} {
+    buffer_ports -inputs
+    buffer_ports -outputs -buffer_cell $output_buffer
+} else {
+    buffer_ports
+}
 global_connect
 
 # ----------------------------------------------------------------------------
@@ -36,6 +41,19 @@ foreach chain $chains {
     puts $listing [format "chain %-2s clock %-5s flops %6d  first %s  last %s" {*}$chain]
 }
 close $listing
+
+# The chain ends keep the buffers that synthesis put on the scan outputs,
+# which buffer_ports passes over, so they take the output cell here.
+if {[info exists output_buffer]} {
+    set master [[ord::get_db] findMaster $output_buffer]
+    foreach chain $scan_chains {
+        set net [[[ord::get_db_block] findBTerm [lindex $chain 3]] getNet]
+        set driver [driver_of $net]
+        if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+            $driver swapMaster $master
+        }
+    }
+}
 
 if {[info exists scan_enable_fanout]} {
     build_scan_enable_tree {*}$scan_enable_fanout {*}$scan_enable_cells

@@ -20,11 +20,11 @@ named as in the testbench (``+case=NAME``).
    ====  ========  ===============================================  ===============================================  ==================================
    Item  Severity  Failing case                                     Fix                                              Covered by
    ====  ========  ===============================================  ===============================================  ==================================
-   R1    high      The late change reads ``u_ref`` at shift time,   The replacement is made on the ``u_raw`` write   ECO testbench run (saturated
-                   but the next stack's frame 0 rewrites each       data from the reference row that the             pixels in a stack's last frame,
-                   reference word about 19 cycles before the last   correlator already holds. The flag bit and a     next stack at once); not built
-                   frame's shift pass reads it.                     register stage on the write data are in the      yet, the ECO follows sign-off
-                                                                    frozen design.
+   R1    high      The late change reads ``u_ref`` at shift time,   The replacement is made on the ``u_raw`` write   ECO testbench run
+                   but the next stack's frame 0 rewrites each       data from the reference row that the             ``replace_stack_end``, one stack
+                   reference word 14 to 16 cycles before the last   correlator already holds. The flag bit and a     boundary in each slot phase
+                   frame's shift pass reads it, in both slot        register stage on the write data are in the
+                   phases (ECO build, ``replace_stack_end``).       frozen design.
    R2    high      Frame 0 writes ``u_ref`` in every slot A, so     Rows 0 and 1 are read in ``u_ref`` slot B        ``tests/loop_latency``, every
                    frame 1's reference rows 0 and 1 arrive about    during frame 0's last row.                       frame of a stack, frame 1
                    36 cycles late and the loop takes about 63.                                                       included
@@ -139,3 +139,44 @@ the second.
          alone, so the lane's global route pads each scan input under 16 ps    a hold miss under 16 ps on a functional
          of hold slack with a buffer: 4,381 buffers, 8% of the lane's cells.   input is not covered by them
    ====  ====================================================================  ==========================================
+
+4 Review of the late change
+===========================
+
+The specification of the late change (specification, section 11) was
+reviewed against the interface specification and the RTL, and each case was
+run in simulation. The table gives each finding and how section 11 now
+settles it. Runs named here are those of the ECO testbench.
+
+.. table:: Findings on the late change
+
+   ====  ========  ===============================================  ===============================================  ==================================
+   Item  Severity  Failing case                                     Fix                                              Covered by
+   ====  ========  ===============================================  ===============================================  ==================================
+   E1    medium    A table write between frame 0 and frame 1,       The ECO model frees a stack only when a write    ``replace_table``; model test of
+                   with the taps idle, was called free, though      may meet one of its frames in flight. A run      a write between two frames and
+                   the interface fixes it: R keeps the old entry    must rewrite a word between the two frames at    during one
+                   and frame 1 takes the new one. The substitution  pixels that are 4095 in both.
+                   at a saturated reference pixel went untested.
+   E2    low       The trailers' ``written`` and ``dropped``        Section 11.1 lists these fields, ``DROPPED``     trailers and ``DROPPED`` in every
+                   fields and ``DROPPED`` follow the candidates,    and the queue's level among what changes.        ECO run
+                   so they change too (``replace_stack_end``,
+                   stack 0: 8 written against 35 without the
+                   replacement, by the model).
+   E3    low       The cycle figures held in one phase of the       Both phases are given. Word 9 is read in the     ``replace_stack_end``, one idle
+                   free-running slot toggle only. With one idle     first slot B after frame 0's word 255 leaves     cycle in its second stack
+                   cycle more the ``u_raw`` write moves from t3 +   flat-field correction.
+                   1 to t3 + 2 and the rewrite from 32r + 4c + 8
+                   to + 9. Word 9's look-ahead read was placed in
+                   frame 0's last row.
+   E4    low       The boundary paragraph named only iy = -1 and    The rule is given for every offset.              ``replace_stack_end`` for iy = -1;
+                   iy = 0, though every negative offset reads                                                        other offsets not run in the
+                   every word after the next stack's rewrite, and                                                    testbench
+                   every offset of 0 or more the bottom row's last
+                   read.
+   E5    low       With ``THRESHOLD`` at 0x7FFF a run can hold      Each run must change a checked word against the  case generator, which rejects a
+                   every listed case, write no candidate and pass   build without the replacement, and the boundary  case that misses a rule; the ECO
+                   on the frozen lane.                              case also against a last frame that takes the    testbench on the frozen lane
+                                                                    next stack's reference.                          fails ``saturated`` and every
+                                                                                                                     ``replace_`` run
+   ====  ========  ===============================================  ===============================================  ==================================

@@ -342,3 +342,185 @@ stream word and register read. The runs are listed in model/cases.rst. The
 registration loop is measured on every frame of a stack by
 tests/loop_latency, and the floorplan and scan plan are checked on the placed
 design by scripts/check_floorplan.
+
+11 Late change
+==============
+
+This section applies to the ECO build of the lane only, which is built from
+the sources with the ECO's RTL change applied (eco/rtl.patch). The frozen
+build stores and shifts every corrected pixel as sections 3 and 4 give
+them. Ports, registers, SRAM slots, the outline, the pins and the top are
+the same in both builds.
+
+11.1 Function
+-------------
+
+In frame n of a stack, a pixel whose raw value p is 4095 is replaced before
+shifting by the pixel of the stack's reference frame R (section 3.2) at the
+same column and row. Frame 0 is never replaced. With F the corrected pixel
+of section 3.1::
+
+    s       = (p == 4095)
+    P(x, y) = R(x, y)    if s and n >= 1
+    P(x, y) = F(x, y)    otherwise
+
+P is the pixel that the bilinear shifter interpolates (section 3.4), and the
+raw buffer stores {3'b000, s, P(x, y)}. R is taken at the frame's own column
+and row, not at the registered position, because the frame's offset is
+known only after its last pixel. The correlator still takes F, so the five
+sums, the offsets and ``SINGULAR`` are those of the frozen build. Only the
+running sum, the scores and the candidates change, and with the candidates
+whatever counts them: the trailers' ``written`` and ``dropped`` fields,
+``DROPPED``, and the queue's level and timing.
+
+The table below gives the outcome in each case that the rule above does not
+settle on its own.
+
+.. table:: Replacement cases
+
+   ==============================  ==================================================
+   Case                            Outcome
+   ==============================  ==================================================
+   flag                            bit 12 of the 16-bit entry, set when the raw value
+                                   is 4095 (3.1). A pixel that the gain clamps at
+                                   4095 is neither flagged nor replaced.
+   entry written                   {3'b000, 1, R(x, y)}. The flag stays set.
+   frame 0                         never replaced, stored and shifted as F
+   saturated reference pixel       R(x, y) is substituted all the same
+   first frame after a reset       always a frame 0 (interface, section 1.1), so
+                                   nothing is replaced
+   stack of 1 frame                nothing is replaced, and the candidates and
+                                   trailers equal the frozen build's
+   overlap columns                 replaced in each lane that receives the pixel,
+                                   from that lane's own R
+   table write during a stack      P takes R as stored. A write made while the
+                                   taps are idle between two frames is exact. The
+                                   frame before it uses the old entries and the
+                                   frame after it the new ones, and R keeps the
+                                   entries that frame 0 used.
+                                   A write while a frame is in flight leaves free
+                                   which of that frame's pixels see the new
+                                   entries (interface, section 6), and the stack's
+                                   outcome is then free.
+   ``SATURATED0`` to ``3``         raw saturation before replacement, as frozen
+   ==============================  ==================================================
+
+The flag stays set because it then keeps the meaning of section 3.1, a raw
+value of 4095, in every frame. In frames 1 and later a set flag marks a
+replaced entry, and in frame 0 a saturated reference pixel. No unit reads
+the flag (the shifter drops bits 15 to 12), so the choice cannot be seen at
+the ports, and the flag's path stays as frozen.
+
+A saturated reference pixel is substituted without a test of its own flag.
+The reference line holds only the 12-bit pixels, and a raw value of 4095
+with an unchanged table entry corrects to the same value in every frame, so
+the substitution then changes nothing. Only when the pixel's table entry
+was rewritten between frame 0 and frame n does the frame take frame 0's
+value. A frame is in flight from its first pixel on the taps until its last
+pixel has read its table entry, so a rewrite made while the taps are idle
+between frame 0 and frame 1 gives a fixed outcome, which a run can check.
+
+After a core reset the engine discards pixels until a stack's frame 0
+arrives. That frame is not replaced, and it rewrites every ``u_ref`` word
+before a later frame reads one, so a reference that ``u_ref`` kept through
+the reset is never substituted. A stack that the reset cuts short never
+delivers its later frames.
+
+Each lane replaces in all 32 of its columns from its own reference, which
+its own table has corrected. A pixel in a column shared by two lanes is
+therefore replaced in both, each with its own R, and only the lane whose
+reporting columns (interface, section 3.2) hold it can report a peak there.
+
+``SATURATED0`` to ``SATURATED3`` count every pixel whose raw value is 4095,
+in every frame, frame 0 included, whether or not it is replaced. The count
+describes the sensor, which the replacement does not change. A pixel of a
+shared column counts in both lanes, as in the frozen build.
+
+11.2 Position in the pipeline
+-----------------------------
+
+The replacement is made on the ``u_raw`` write data, between flat-field
+correction and the register that collects a word's four entries. The
+reference pixel comes from the correlator's reference line. In frames 1 and
+later the line's centre word (``line[8]`` in ``dde_correlator``) is the
+``u_ref`` word w = 8y + x / 4 of the arriving pixel, and the correlator
+already picks the pixel's entry from it for the difference D. That entry
+leaves the correlator on one new 12-bit output (``ref_pixel``), and the
+write path takes it in place of F when the flag is set and the frame is not
+a reference frame.
+No SRAM access, slot, macro, pin or lane port changes, and the registration
+loop gains no logic.
+
+In frame 0 the reference writes its own pixels into the line, and the centre
+word lies one row above the arriving pixel. The frame role must therefore
+switch the replacement off in frame 0, not the flag alone.
+
+The table below follows word w of a row in a frame other than frame 0.
+Cycle t\ :sub:`j` is the cycle in which pixel 4w + j leaves flat-field
+correction, four cycles after it was on ``pix_data``. Without gaps in
+``pix_valid``, t\ :sub:`j` = t\ :sub:`0` + j.
+
+.. table:: Cycle relation of one word
+
+   ====================================  ==================================================
+   Event                                 Cycle
+   ====================================  ==================================================
+   ``u_ref`` word w read for the line    first slot A after t\ :sub:`3` of word w - 10.
+                                         For frame 1, words 0 to 8 in slot B during
+                                         frame 0's last row, and word 9 in the first
+                                         slot B after t\ :sub:`3` of frame 0's word 255
+   word w in the line's centre           from the cycle after t\ :sub:`3` of word w - 1
+                                         up to t\ :sub:`3`
+   entry j chosen and registered         t\ :sub:`j`, into the collect register
+                                         (j = 0 to 2) or the write register (j = 3)
+   ``u_raw`` write of word w             first slot A after t\ :sub:`3`, so t\ :sub:`3` + 1
+                                         or t\ :sub:`3` + 2 by the phase of the slot
+                                         toggle
+   ====================================  ==================================================
+
+The slot toggle runs freely from reset, so a stream may meet it in either
+phase, and each idle cycle moves the stream to the other phase. The figures
+above and below cover both phases.
+
+Every entry of a written word so comes from the one ``u_ref`` word that the
+correlator uses for the same pixels. That word was read while frame n
+arrived, or during frame 0's last row, when ``u_ref`` held the stack's own
+frame 0, because the next stack's frame 0 starts only after frame n's last
+pixel.
+
+A read of ``u_ref`` at shift time would be wrong at a stack boundary.
+Counting cycles from the next stack's first pixel on ``pix_data``, that
+stack's frame 0 rewrites ``u_ref`` word (r, c) in cycle 32r + 4c + 8 or 9,
+by the phase of the slot toggle. The last frame's shift pass reads source
+word (r, c) as a lower row in cycle 32(r - iy - 1) + 4c + 23 or 24, with iy
+the integer part of the y offset (section 3.4). For every negative offset
+every word is read after its rewrite, 14 to 16 cycles after it for iy = -1
+(offsets -16 to -1). For every offset of 0 or more the last read of the
+bottom row still comes after its rewrite, and for iy = 0 the first row's
+reads do too. Such reads would take the next stack's reference.
+
+11.3 Verification
+-----------------
+
+The reference model and the testbench of the ECO build follow section 11.1.
+The model leaves a stack free only when a table write may meet one of its
+frames in flight. Their runs must include the cases below.
+
+* saturated pixels in frame 0 and in later frames
+* saturated pixels in a stack's last frame with a y offset of -16 to -1,
+  followed at once by a stack of other content, with one such boundary in
+  each phase of the slot toggle
+* saturated reference pixels, among them pixels that are 4095 in frame 0
+  and frame 1 while their table word is rewritten with the taps idle
+  between the two frames
+* saturated pixels in shared columns
+* stacks of 1 frame
+
+Each run of these cases must change at least one checked word against the
+build without the replacement, so that it cannot pass on the frozen lane,
+while its stacks of 1 frame still give that build's words. The boundary
+case must also change one, at each of its boundaries, against a model whose
+last frame takes the next stack's frame 0 as R, as a read of ``u_ref`` at
+shift time would. The case with the table write must also change one
+against a model that skips the substitution where the reference pixel is
+itself saturated.

@@ -12,10 +12,6 @@ YOSYS     := TMPDIR=/tmp yosys
 RTL_FILES := $(wildcard $(RTL_DIR)/*.v $(RTL_DIR)/*.vh) flow/cells/dde_clock_gate.v
 LIB_TCL   := flow/lib/kit.tcl flow/lib/setup.tcl
 
-# The lane repairs in the global router's incremental mode; the top routes
-# every net again after its repair (flow/lib/global_route_full.tcl says why).
-GRT_SCRIPT_lane := flow/lib/global_route.tcl
-GRT_SCRIPT_top  := flow/lib/global_route_full.tcl
 LANE_VIEWS = $(FLOW)/lane/dde_lane.lef \
              $(FLOW)/lane/dde_lane_slow.lib $(FLOW)/lane/dde_lane_fast.lib
 
@@ -103,12 +99,12 @@ $(FLOW)/$(1)/4_cts.key: $(FLOW)/$(1)/3_place.odb $(LIB_TCL) flow/lib/cts.tcl flo
 $(FLOW)/$(1)/4_cts.odb: $(FLOW)/$(1)/4_cts.key
 	$$(call run,$(1),4_cts,$(OPENROAD) flow/lib/cts.tcl)
 
-$(FLOW)/$(1)/5_1_grt.key: $(FLOW)/$(1)/4_cts.odb $(LIB_TCL) $(GRT_SCRIPT_$(1)) \
+$(FLOW)/$(1)/5_1_grt.key: $(FLOW)/$(1)/4_cts.odb $(LIB_TCL) flow/lib/global_route.tcl \
         constraints/$(1)_func.sdc $(2) flow/$(1)/setup.tcl FORCE
 	$$(call key,flow/$(1)/setup.tcl,Blocks Floorplan Clock Route)
 
 $(FLOW)/$(1)/5_1_grt.odb: $(FLOW)/$(1)/5_1_grt.key
-	$$(call run,$(1),5_1_grt,$(OPENROAD) $(GRT_SCRIPT_$(1)))
+	$$(call run,$(1),5_1_grt,$(OPENROAD) flow/lib/global_route.tcl)
 
 $(FLOW)/$(1)/5_route.key: $(FLOW)/$(1)/5_1_grt.odb $(LIB_TCL) flow/lib/route.tcl \
         $(2) flow/$(1)/setup.tcl FORCE

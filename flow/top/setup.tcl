@@ -87,7 +87,6 @@ set place_routability 0
 # Margins in ps. The lanes keep their own hold margin inside.
 set setup_margin     10
 set hold_margin       3
-set scan_hold_margin  0
 
 # Repair of slew keeps this margin (percent) below Liberty's limit, since
 # detailed routing adds to what global routing estimates: routed nets came

@@ -2,9 +2,9 @@
 .. README.rst : runs table and run records
 .. ===========================================================================
 
-==========================
+=============================
 Defect detection engine: runs
-==========================
+=============================
 
 1 Runs table
 ============
@@ -60,8 +60,17 @@ global routing and DRC counts do not exist for any of them.
           scan-input pads, slew margin                                                         slew open
    T8a    top on L6, incremental        grt        \-      \-           \-         \-          GRT-0228 in repair_timing: stopped
           repair at global route
-   T8     top on L6, repair on a full   final      26,465  81,300.6     +97.1      -15.3 /     see section 2.3
+   T8     top on L6, repair on a full   final      26,465  81,300.6     +97.1      -15.3 /     see section 2.6
           route, new mesh                                                          -828
+   L7     lane, scan-enable tree, root  final      48,581  10,312.6     +56.5      +27.9 / 0   sign-off OPEN: 27 pass, output
+          clock buffer, chains by leaf                                                         slew over 150 ps open
+          40 fF outputs
+   T9     top on L7, a buffer at each   final      26,560  81,309.3     +84.8      -25.1 /     sign-off, section 2.2; flat timing
+          lane clock pin                                                           -534        passes
+   L8p    L7 with BUFx12f outputs       place      45,456  10,001.1     +113.2     +0.8 / 0    no output over 150 ps
+   L8g    L8p to global route           grt        \-      \-           \-         \-          GRT-0229 in repair_timing: stopped
+   L8     L8p, global route repairs on  grt        48,379  10,330.6     +16.0      +1.0 / 0    no overflow; taken on to routing
+          a full route
    =====  ============================  =========  ======  ===========  =========  ==========  =====================================
 
 Areas of the lane runs are standard-cell area; the top's include the lanes'
@@ -74,13 +83,130 @@ commit fd98708 (the lane routed with the global-route stage of 398daf9).
 L6 and T8 were made by ``make signoff`` in a clean clone (THREADS=6): the
 lane and the top's stages to the tree with the flow of commit e4d026e, and
 the top from global route on with the flow of 1cf5058, which changed no
-input of the lane's stages (section 2.3). The same stages on 8 threads in
+input of the lane's stages (section 2.6). The same stages on 8 threads in
 the working build wrote byte-identical final DEFs at both levels.
 
 2 Run records
 =============
 
-2.1 Drop trials on T7's database (T7i1, T7i2)
+2.1 Third pass: lane (L7) and trials L8p and L8g
+------------------------------------------------
+
+L7 changes the lane's flow at four causes that runs L6 and T8 showed. The
+scan enable becomes a planned tree (global placement, flow/lib/scan.tcl):
+the buffers that timing-driven placement had put on it are taken out and
+8,160 pins are split by location into 512 leaves of at most 16, under 64
+and then 8 branch buffers ("Scan enable: 283 buffers taken out, 8160
+pins"). One BUFx16f at the clock port drives both branches of the tree,
+because flat timing of T8 put the top's 81 to 93 ps wire to the lane pin
+past the last common point of launch and capture (CRPR 16.75 ps against
+about 26 ps of derated wire), which cost about 9 ps of hold that the lane
+alone did not see. The chains are stitched again on the built tree, leaf by
+leaf: 912 of 8,154 hops change leaf in L7, against 1,480 of the first 3,117
+hops that a walk along L6's chains followed. The scan-input pads are gone,
+and the outputs carry the top's worst extracted load, 36.4 fF, as 40 fF with
+a 150 ps transition limit (doc/floorplan.rst, section 4).
+
+L7 was built in the working build on 8 threads with the flow of commit
+07caa98. Hold repair after the tree inserted 2,047 buffers and global
+route 6, against L6's 3,301 and 4,381 pads, and the lane ends with 48,581
+cells against 54,543. Of the hold buffers, 413 end at scan inputs (L6:
+1,877 and every pad). Detailed routing converged to no violation in 35
+minutes. The routed ECO moved 8 cells to RVT for hold.
+
+.. table:: Lane L6 against L7 (sign-off figures, extracted wires)
+
+   ============================  ================  ================
+   Figure                        L6                L7
+   ============================  ================  ================
+   Setup WNS (ps, SS)            +50.3             +51.0
+   Hold WNS (ps, FF)             +1.3              +0.75
+   Cells (flow, no fill)         54,543            48,581
+   Cell area (um2)               7,190             6,729.8
+   Utilization placed, final     53.74%, 58.30%    53.93%, 55.81%
+   Hold buffers, pads            3,260, 4,381      2,053, 0
+   Power (mW)                    32.53             31.60
+   Clock latency, skew (ps)      259.3, 38.0       270.6, 57.3
+   Static drop                   0.35%             0.35%
+   ============================  ================  ================
+
+Sign-off of L7 (runs/signoff_lane.txt) ends OPEN with 27 checks passed.
+The scan-enable pins now meet Liberty's limit. What fails is the outputs'
+new 150 ps limit: "fail slew/func/SS: 201 pins over; worst scan_out[0]
+0.311 ns (at most 0.15), reg_gyd[6] 0.2889 ns". The port buffers are the
+BUFx2 and BUFx3 cells of buffer_ports, which repair never resized. The flow
+now buffers every output and chain end with BUFx12f (commit 28c123b). Trial
+L8p took the lane through placement with it: no output over 150 ps on
+placement parasitics at the slow corner, worst 116.8 ps. Trial L8g then
+stopped in global route, in repair_timing in the router's incremental mode,
+"[ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (191, 8)
+usage=65535 limit=2600", at the same place in two runs (4 and 5 threads).
+The lane now uses the top's global-route stage, which repairs on a full
+route and routes every net again. With it trial L8 passed global route
+(func WNS +16.0 ps, hold +6.5 ps, 48,379 cells, no overflow).
+
+L7's placed database was overwritten in the working build by that trial.
+It was made again from L7's floorplan with the flow of commit a81b050 on 8
+threads, and its figure lines equal L7's (place: 45,485 cells, 9,966.1
+um2, func WNS +66.6 ps), so the utilization above is judged on it. L7's
+chain listing of the tree stage was overwritten too. It was read back from
+L7's final database for the scan shift run, and it names the same first
+and last flops that L7's tree stage printed.
+
+2.2 Third pass: top (T9) and flat timing
+----------------------------------------
+
+T9 builds the top on L7's views, with a BUFx16f beside each lane's clock
+pin in place of one net from the trunk to all four. The four pins see a
+25.6 ps edge at the slow corner on placement parasitics, against 124 to
+142 ps in T8. Hold repair after the tree inserted 853 buffers and global
+route 29. The routed ECO moved one cell for hold and four drivers for slew.
+
+Sign-off of T9 (runs/signoff_top.txt) ended FAIL with 26 checks passed:
+setup +84.8 ps and hold +1.0 ps, DRC with no violation (76 minutes of the
+run), LVS, routing, crossings, equivalence, gate-level runs, mutants (26 of
+30 and 20 of 20), static drop 1.20% against 2%, power 141.2 mW. It failed
+on a check that no row listed: "fail slew/func/TT: 62.011 ps (at most 60),
+u_apb_regs.u_apb_port.u_refusal_sync.stage1$_DFF_P_/CLK; 8 of 3153 pins
+over". These 8 pins hang on one pclk leaf whose BUFx12f drives 8
+synchronizer flops spread over 42 x 20 um of the spine; the routed ECO had
+taken its drivers to SLVT and could go no further. A trial of the tree with
+every leaf held to 30 um (-sink_clustering_max_diameter 30, on T9's
+placement) made the clk tree's worst pin 103 ps at the slow corner on
+placement parasitics, against 72, and was dropped. The miss is now a
+pending row. Open are slew at 4 top input pins behind lane outputs
+(place1881/A 342.7 ps against 320, on lane_cand_data[127]), which L7's
+BUFx2 port buffers cause, and levels.
+
+Flat timing on L7 and T9 passes at both corners
+(runs/flat_timing.txt). Its worst hold endpoints are now SRAM write data
+in each lane and in the top, at +0.8 ps, where the lane alone reads +0.75
+ps: the difference between the lane alone and the flat run, 2.7 ps in T8
+on L6, is gone. No shift path is among the worst.
+
+.. table:: Flat timing and clock arrival over both levels (T9 on L7)
+
+   ======  =========  ===========  ========  ==============  ===========
+   Corner  Setup WNS  Hold WNS     Failing   Latest arrival  Spread
+           (ps)       (ps)         hold      (ps)            (ps)
+   ======  =========  ===========  ========  ==============  ===========
+   slow    +67.4      +23.0        0         542.7           93.5
+   fast    +313.8     +0.8         0         370.8           75.7
+   ======  =========  ===========  ========  ==============  ===========
+
+The latest arrival is now judged on the late, derated arrival (T8 read
+506.0 ps midway and 541.8 ps late). Scan shift passed on every one of the
+10 chains, and the layout figures, the loop latency and the four-state
+reset run passed. These runs were made one by one in the working build,
+not by ``make signoff``, whose run from a clean checkout with the lock
+compared is still to be made on the committed flow (L8 and T10).
+
+2.3 Late change
+---------------
+
+ECO_LINE
+
+2.4 Drop trials on T7's database (T7i1, T7i2)
 ----------------------------------------------
 
 Run T7's sign-off read 4.71% of static drop on VDD and 3.98% on VSS, worst
@@ -120,7 +246,7 @@ only.
    T7i2    T7i1 with M8 at 12.5 um, bumps centred       1.17%       0.92%
    ======  ===========================================  ==========  ==========
 
-2.2 Second pass: lane (L6)
+2.5 Second pass: lane (L6)
 --------------------------
 
 L6 takes L4's placement again through the tree, global and detailed routing
@@ -164,7 +290,7 @@ more (clock slew, and the old fast-corner slew row) and on the record check
 (cell area 7,190 against the recorded 6,873.7 um2); the rows were mended
 before the clean clone's run, which renewed the record.
 
-2.3 Second pass: top (T8a, T8) and flat timing
+2.6 Second pass: top (T8a, T8) and flat timing
 ----------------------------------------------
 
 T8a built the top on L6's views with the new mesh and the SRAM clock
@@ -214,7 +340,7 @@ lane, fed from ``u_filter.g_line[1].stages[52]`` (-1.4 to -0.6 ps), and
 ``u_filter.mid_score[8]``/D in lane 3 (-0.7 ps), a functional input that
 the pads do not cover. The check stands failed.
 
-2.4 Routed lane (L5)
+2.7 Routed lane (L5)
 --------------------
 
 L5 takes L4's placement through the clock tree, routing and the routed ECO
@@ -255,9 +381,9 @@ applying them to the routed database in another removed all of them.
 .. image:: lane_final.png
    :width: 600
 
-The picture (runs/lane_final.png, redrawn from run L6, whose layout differs from L5 by the changes of section 2.2) shows the final lane by unit, fillers left out.
+The picture (runs/lane_final.png, redrawn from run L6, whose layout differs from L5 by the changes of section 2.5) shows the final lane by unit, fillers left out.
 
-2.5 Routed top (T7) and flat timing
+2.8 Routed top (T7) and flat timing
 -----------------------------------
 
 T7 places the top from its floorplan on L5's final views. The flow builds
@@ -310,7 +436,7 @@ top, which this pass did not make.
 
 The picture (runs/top_final.png, redrawn from run T8) shows the final top by unit, fillers left out.
 
-2.6 Placement at both levels (L4, T6)
+2.9 Placement at both levels (L4, T6)
 -------------------------------------
 
 Both levels are placed at 1.25 ns with every unit and macro at full size.
@@ -338,13 +464,13 @@ Not yet run: clock tree, routing, extraction and every sign-off check after
 placement. Timing at placement uses ideal clocks and no extracted wires, so
 these figures are estimates.
 
-2.7 Gradient width (G10, G12, L3)
----------------------------------
+2.10 Gradient width (G10, G12, L3)
+----------------------------------
 
 See runs/grad_bits.rst.
 
-2.8 Mutants read back by Yosys
-------------------------------
+2.11 Mutants read back by Yosys
+-------------------------------
 
 The first mutant run failed before any mutant was drawn: every testbench run
 failed on the RTL as Yosys reads it back. The lane's pixel collector was

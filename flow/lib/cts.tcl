@@ -154,7 +154,8 @@ hang_sram_pins $sram_pins
 
 if {[info exists chain_order] && $chain_order eq "leaf"} {
     set chains [stitch_scan_chains $scan_chains $sync_first_stage $leaf_column 1]
-    set listing [open $out_dir/4_cts_scan_chains.txt w]
+    # The listing of global placement is replaced, since the chains' ends moved.
+    set listing [open $out_dir/scan_chains.txt w]
     foreach chain $chains {
         puts $listing [format "chain %-2s clock %-5s flops %6d  first %s  last %s" {*}$chain]
     }

@@ -218,3 +218,4 @@ bumps: $(FLOW)/top/2_floorplan.odb scripts/bump_sources.tcl
 signoff:
 	bash scripts/signoff.sh
 
+include flow/handoff.mk

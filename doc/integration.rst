@@ -1,0 +1,347 @@
+.. ===========================================================================
+.. integration.rst : lane placement, budgets and hand-off views
+.. ===========================================================================
+
+==========================================
+Defect detection engine: integration notes
+==========================================
+
+1 Levels
+========
+
+The engine is handed off as two hardened levels. The lane (``dde_lane``) is
+one block, placed four times in the top (``dde_top``) around an east-west
+spine. Both are ASAP7 layouts at 800 MHz with every SRAM, scan chain and
+clock tree in place. The frozen views come from the lane run L7 and the top
+run T9, which was built on L7's views. The late change replaces the lane
+only, and its top is T9's database with the changed lane's views (section
+8).
+
+The committed flow now differs from the one that built L7. It buffers the
+lane's outputs and the chain ends with ``BUFx12f``, and global route at both
+levels repairs timing on a full route and then routes every net again. The
+views of the next build from that flow replace the ones described here, and
+every figure below that names L7 or T9 is replaced with them.
+
+Neither level is signed off. The sign-off command leaves the lane OPEN
+with 27 checks passed (L7). Its one open check is the output transition,
+where 201 outputs exceed the 150 ps budget at the slow corner (worst
+``scan_out[0]``, 311 ps). The output buffers of the committed flow are
+aimed at it. The top's sign-off run of T9 ended FAIL with 26 checks passed,
+on clock transition at the typical corner, where 8 of 3,153 clock pins
+exceed 60 ps (worst 62.0 ps, at the first stage of the APB port's refusal
+synchronizer). That miss is now listed in signoff/pending, so the same
+layout reads OPEN. It is also OPEN on the transition at 4 top input pins
+behind lane outputs at the slow corner (worst 342.7 ps against 320 ps) and
+on the lane's own OPEN verdict. Flat timing across both levels passes on
+T9 and L7 (hold +0.8 ps and setup +313.8 ps at the fast corner, setup
++67.4 ps at the slow one), and every one of the 10 scan chains shifts.
+
+2 Lane placement
+================
+
+The lane's die is 194.40 x 98.28 um with a core of 192.24 x 96.12 um
+(L7). Its ports lie on the south edge and cluster at the east end. Each
+instance is turned so that its port edge faces the spine and its port end
+faces the die centre.
+
+The table below gives the placement in the top (T9). Coordinates are the
+lower-left and upper-right corners of each placed outline, in um from the
+top's die origin.
+
+.. table:: Lane instances (T9)
+
+   ===========  ===========  ==================  ===================
+   Instance     Orientation  Outline x (um)      Outline y (um)
+   ===========  ===========  ==================  ===================
+   ``u_lane0``  R0           1.104 to 195.504    147.960 to 246.240
+   ``u_lane1``  MY           206.280 to 400.680  147.960 to 246.240
+   ``u_lane2``  MX           1.104 to 195.504    1.080 to 99.360
+   ``u_lane3``  R180         206.280 to 400.680  1.080 to 99.360
+   ===========  ===========  ==================  ===================
+
+The lane's pins lie on its own M5 tracks (0.048 um pitch). An unmirrored
+west lane must start on a multiple of the M5 pitch, which is why ``u_lane0``
+and ``u_lane2`` start at 1.104 um and not at the core edge (1.080 um).
+The mirrored east lanes land on the top's tracks at the core edge. The lane
+heights are a whole number of 0.27 um rows, so the spine between them is
+48.6 um tall.
+
+The plain channel between the two lanes of a row is 10.776 um against the
+specification's 12 um (T9). It holds no rows and no cells. Every lane
+carries a hard placement blockage that reaches 2.16 um beyond its outline
+on its channel and spine sides, so no top cell is placed against a lane.
+Inside the lane the five SRAMs keep 2.16 um of keep-out, and the LEF
+obstructs M1 to M6 over the whole outline. The top routes over a lane on
+M7 only, and its M8 and M9 mesh passes over it.
+
+3 Lane ports and budgets
+========================
+
+Every one of the 415 lane ports lies on the south edge on M5, 0.192 um
+deep, on every fourth M5 track from 2 um inside the east corner westwards
+(x from 112.956 to 192.444 um in the lane's own frame, L7). The group order
+is given in the floorplan notes, section 3. Every port is registered inside
+the lane, ``clk`` aside.
+
+The lane keeps 40% of the period for its side of every port path, so its
+constraints give 60% of the period to the outside: 750 ps in ``func`` and
+6,000 ps in ``shift``, with every minimum at 0. The delays count from the
+mean clock arrival at the lane's registers, not from the clock edge at the
+``clk`` pin, so that the lane's insertion delay is charged to neither side.
+Every input is driven by a ``BUFx4_ASAP7_75t_L``. Every output carries
+40 fF and must switch within 150 ps. The load is the worst extracted load
+on a lane output in top run T8, 36.5 fF, with 10% added (floorplan notes,
+section 4).
+
+The port table (``dde_lane_ports.csv``) is generated by ``make handoff``
+from the constraints and the database. It has one row a port with the
+columns below.
+
+.. table:: Port table columns
+
+   =========================  ===================================================
+   Column                     Contents
+   =========================  ===================================================
+   ``port``, ``direction``    port name and direction
+   ``clock``                  clock of the port's budget, or the clock it sources
+   ``func_max_ps`` ...        input or output delay, maximum and minimum, in each
+                              mode, from the mean register arrival
+   ``bound_ps``               a ``set_max_delay`` on the port, where one is set
+   ``load_ff``, ``driver``    ``set_load`` and ``set_driving_cell`` of the port
+   ``max_transition_ps``      a ``set_max_transition`` of the port, where set
+   ``side``, ``layer``        edge and layer of the pin shape
+   ``x_um``, ``y_um``         pin centre in the level's own frame
+   =========================  ===================================================
+
+The mean arrival that the budgets count from is given for each mode and
+corner in ``dde_lane_clock.csv``, with the register that stands for it and
+that register's early and late arrival. In L7 at the slow corner the mean
+was 270.6 ps in ``func``, and the reference register's arrival 250.1 ps
+early and 291.0 ps late. A ``func`` input of L7 at the slow corner
+therefore has a maximum delay of 750 + 291.0 = 1,041.0 ps from the clock
+edge, and an output a maximum of 750 - 291.0 = 459.0 ps, which are the
+numbers that the written constraints carry (section 7).
+
+4 Clock
+=======
+
+The lane has one clock, ``clk``, with no generated clock inside. Its pin
+drives one root buffer (``clkbuf_root``, ``BUFx16f_ASAP7_75t_L``) placed
+in the bottom row at the pin, and that buffer drives both branches of the
+tree. One branch reaches the six clock gates, which carry the gated
+registers. The other reaches, behind delay buffers, the 4,347 ungated
+flip-flops and the five SRAM clock pins (L7). With one buffer at the pin,
+the top's wire to the pin lies ahead of the last point that the lane's
+launch and capture paths share, so that in flat timing its derates cancel
+between them. When the branches split at
+the pin, they cost 9 ps of hold (runs L6 and T8).
+
+The top's trunk runs from the southwest corner to the die centre, where its
+last buffer (``clk_trunk_4``) drives four buffers of its own, ``clk_lane_0``
+to ``clk_lane_3`` (``BUFx16f_ASAP7_75t_SL``, flow/top/clock.tcl). Each
+is placed beside one lane's ``clk`` pin and drives that pin alone. The
+spine's registers hang below a delay chain that makes up for the lanes'
+insertion, so that their mean arrival lies with the lane registers'.
+
+The lane was closed with ``clk`` driven by the constraints' driving cell
+(``BUFx4_ASAP7_75t_L``) from an ideal edge at 0 ps. The table below gives
+the edge at the pin in that setting and the lane's insertion delay, from
+sign-off parasitics of L7 in a plain sta session with the written
+``func`` constraints of each corner. So driven, L7 met setup by 51.0 ps at
+the slow corner and hold by 0.8 ps at the fast one in sign-off.
+
+.. table:: Clock at the lane's clk pin, lane alone (L7)
+
+   ==========================================  ========  ========  ========
+   Figure                                      Slow      Typical   Fast
+   ==========================================  ========  ========  ========
+   Transition at ``clk`` (ps)                  15.9      11.2      8.8
+   Arrival at ``clkbuf_root/A``, late (ps)     4.3       3.2       2.6
+   Insertion, mean over the registers (ps)     270.6     209.3     174.2
+   Clock tree path in the Liberty view,        221.0 to  173.1 to  145.8 to
+   early to late (ps)                          302.4     237.2     198.4
+   ==========================================  ========  ========  ========
+
+The top delivers the edge at each lane pin as given below. The figures come
+from a plain sta session on T9's netlist with T9's sign-off parasitics,
+L7's Liberty views and the written ``func`` constraints of each corner. Each
+cell gives the early and the late arrival, with the 5% derates, and the
+late transition, in ps from the edge at the top's ``clk`` port. The flow's
+own extraction gives the same parasitics, and ``dde_top_clock.csv`` holds
+the same figures for both modes.
+
+.. table:: Clock at the lane pins in the top (T9 on L7)
+
+   ===========  ==============  ====================  ====================  ====================
+   Instance     Driver          Slow                  Typical               Fast
+   ===========  ==============  ====================  ====================  ====================
+   ``u_lane0``  ``clk_lane_3``  193.8, 221.2, 10.1    158.1, 180.4, 7.7     139.9, 159.8, 7.1
+   ``u_lane1``  ``clk_lane_2``  194.0, 221.5, 10.1    158.3, 180.6, 7.7     140.1, 160.0, 7.1
+   ``u_lane2``  ``clk_lane_1``  194.4, 221.9, 10.2    158.6, 181.0, 7.7     140.4, 160.3, 7.1
+   ``u_lane3``  ``clk_lane_0``  194.7, 222.3, 10.2    158.9, 181.4, 7.8     140.7, 160.7, 7.2
+   ===========  ==============  ====================  ====================  ====================
+
+The edge at the lane pins is faster than the one that the lane was closed
+with, at every corner, and the four pins lie within 1.1 ps of each other.
+In T9 the mean arrival at the top's own registers was 426.8 ps at the slow
+corner, 332.9 ps at the typical and 281.5 ps at the fast one
+(``dde_top_clock.csv``).
+
+5 Power
+=======
+
+The lane's supply pins ``VDD`` and ``VSS`` are its M6 straps, 0.288 um
+wide on a 5.4 um pitch. Its LEF writes each strap as abutting 5.4 um
+shapes over the same metal, 648 shapes a rail (L7), because the top's drop
+analysis draws a block's current from one point of each pin shape. The
+top's M7 straps (0.544 um wide, 10.8 um pitch) cross every lane and land on
+its M6 pins with via cuts 0.34 um apart across and 0.08 um along the
+straps. The top's M8 and M9 mesh and its bump sites are described in the
+floorplan notes, section 9.
+
+The specification's static drop of 3% per rail is shared as 1.0% in the
+lane and 2.0% at the top, with 2.0 mW assumed per SRAM. The table below
+gives what sign-off measured.
+
+.. table:: Static IR drop (sign-off ir)
+
+   =====  ==========  =====================  ====
+   Level  Share       Measured               Run
+   =====  ==========  =====================  ====
+   lane   1.0%        0.35% (2.5 mV)         L7
+   top    2.0%        1.20% VDD, 0.98% VSS   T9
+   =====  ==========  =====================  ====
+
+6 Test and reset
+================
+
+The lane has two scan chains on ``clk``, ``scan_in[1:0]`` to
+``scan_out[1:0]``, 4,077 flip-flops each (L7). The scan flip-flop's
+inverting output inverts each chain. Lane *i*'s chains reach the top's
+``scan_in[2i+1:2i]`` and ``scan_out[2i+1:2i]``, and the top's own chains are
+8 (``clk``, 3,064 flip-flops) and 9 (``pclk``, 85), in T9. Shift runs both
+clocks at 10 ns with ``scan_en`` and ``test_mode`` at 1. ``test_mode``
+reaches the lane for a uniform test interface and is read nowhere inside
+it, since the lane's clock gates take their test enable from ``scan_en``.
+
+Inside the lane, ``scan_en`` reaches every scan flip-flop and clock gate
+through a tree that the flow plans after global placement
+(flow/lib/scan.tcl), in place of the buffers that timing-driven placement
+put on it. A leaf buffer (``BUFx4_ASAP7_75t_R``) drives at most 16 pins of
+one neighbourhood, and each buffer above (``BUFx8_ASAP7_75t_R``) at most 8
+buffers, each placed at the centre of its loads. In L7 the tree holds 579
+buffers in three levels (508, 63 and 8). Once the clock tree is built, the
+chains are stitched again leaf by leaf (flow/lib/cts.tcl), so that a chain
+passes from one clock leaf to another only at the end of a leaf and its
+shift paths seldom see the skew between leaves.
+
+The lane's ``rst_n`` is a synchronous input with the same budget as the
+pixel stream. The lane registers it once, and that register resets every
+unit and opens every clock gate while it is low. At the top, ``rst_n`` is
+asserted asynchronously, released through a two-stage synchronizer and
+sent to the lanes through one more register, so a lane sees its reset
+longer than the top's port does. The minimum reset lengths are the
+interface specification's (section 4): 8 ``clk`` cycles for ``rst_n`` and
+2 ``pclk`` cycles for ``presetn``.
+
+7 Views
+=======
+
+``make handoff`` writes the frozen views of both levels into
+build/handoff/frozen/lane and build/handoff/frozen/top (flow/handoff.mk).
+It takes the flow's final database and views from ``FLOW`` (build/flow)
+and the constraints from ``CONSTRAINTS`` (constraints/), and writes to
+``HANDOFF`` (build/handoff). Views that the flow already writes are copied,
+with a first comment line that names their source. Each folder holds a
+``manifest.csv`` with the size and SHA-256 of every view.
+
+The table below says what each view of the lane is made from and what
+checks it.
+
+.. table:: Lane views
+
+   ============================  ===============================  ===========================================
+   File                          Made from                        Checked by
+   ============================  ===============================  ===========================================
+   ``dde_lane.gds``              final DEF streamed by KLayout    sign-off DRC and LVS on the same layout
+                                 with the kit's cell layouts;     (L7)
+                                 the SRAM cells are empty, as
+                                 the kit has no SRAM layout
+   ``dde_lane.lef``              ``write_abstract_lef`` on the    read back against the database: die size
+                                 final database, supply pins in   and the 415 signal pins (L7); the top's
+                                 5.4 um shapes                    build (T9)
+   ``dde_lane_CORNER.lib``       ``write_timing_model``, one      the top's build and sign-off, which time
+                                 session per corner, functional   the lanes with it (T9)
+                                 constraints without driving
+                                 cells
+   ``dde_lane.v``,               ``write_verilog`` in the final   read and linked by sta in the constraints
+   ``dde_lane_pg.v``             stage, without and with supply   check
+                                 pins
+   ``dde_lane_CORNER.spef``      one OpenRCX extraction in the    read by sta in the constraints check
+                                 final stage with the kit's
+                                 rules, which hold one model,
+                                 so every corner carries the
+                                 same file
+   ``dde_lane_MODE_CORNER.sdc``  the committed constraints read   plain sta without the sign-off install:
+                                 on the final database at that    every port's setup and hold slack within
+                                 corner, written by               0.01 ps of the committed constraints'
+                                 ``write_sdc``, the mean-arrival
+                                 offsets added as numbers
+   ``dde_lane_ports.csv``,       the written constraints at the   generated from the same session that
+   ``dde_lane_clock.csv``        slow corner, the port shapes,    checks the LEF
+                                 and the clock figures of every
+                                 mode and corner
+   ============================  ===============================  ===========================================
+
+The top's views are made the same way, with two differences. The top's
+flow writes no abstract, so its LEF and one Liberty view per corner are
+written by ``make handoff`` from T9's database on the lane's views
+(flow/lib/handoff_views.tcl). Its LEF is read back like the lane's, and
+no check of this flow reads its Liberty views. Its constraints keep the
+``clk`` and ``pclk`` crossings and the reset bounds as committed.
+
+SPEF carries the flow's own extraction. Sign-off extracts its own
+parasitics from the same database with the same rules. For T9 the two
+files differ only in their header, so the figures of section 4 hold for
+either.
+
+The written constraints count every port delay from the clock edge. The
+number added is the arrival, early for a minimum and late for a maximum, at
+the register that ``at_mean_arrival`` chose in that session, and it holds
+for that corner only. Timed with the netlist and the SPEF of the same
+build, they give every port the slack of the committed constraints, which
+the check compares port by port in all six sessions of each level. The
+check must fail on the committed constraints, which source the sign-off
+install, and on written constraints with one delay moved by 50 ps. The LEF
+check must fail on a LEF one site wider than the die. ``make
+handoff-check-selftest`` runs all three cases.
+
+The frozen views were built once from L7 and T9 with the committed
+constraints, which are the ones that both runs were built with. All 12
+constraint checks passed (415 lane ports and 223 top ports each), both LEFs
+read back with the die size and every signal pin of their database, and
+the self-test saw each of its three cases fail.
+
+8 Views after the late change
+=============================
+
+``make handoff-eco`` writes build/handoff/eco/lane and build/handoff/eco/top.
+The lane's views come from the ECO build (``HANDOFF_ECO_LANE``,
+build/eco/flow/lane) exactly as the frozen lane's come from build/flow.
+The top is the frozen top's database as it stands. Its netlist and SPEF are
+the frozen top's, its Liberty views and constraints are written again on
+the ECO lane's Liberty views, and its GDS is streamed again from the frozen
+top's DEF with the ECO lane's LEF and layout, by the flow's own stream
+script. The outline, pins and supply pins of the lane do not change, so the
+top's routing and grid stand.
+
+KLayout streams a macro that it cannot find in the LEFs as an empty box at
+the wrong origin and still ends without an error. The rule reads the
+stream log for that message and fails on it.
+
+The rules were run once on the earlier pair of runs, T8 with L6's own views
+standing in for the ECO lane. The streamed top then matched T8's GDS under
+``strmcmp``, its Liberty views, LEF and constraints matched the frozen
+top's line for line, and all 12 constraint checks passed. The ECO views
+themselves have not been made from L7 and T9.

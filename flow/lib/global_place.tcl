@@ -57,6 +57,7 @@ if {[info exists output_buffer]} {
 
 if {[info exists scan_enable_fanout]} {
     build_scan_enable_tree {*}$scan_enable_fanout {*}$scan_enable_cells
+    global_connect
 }
 
 # ----------------------------------------------------------------------------

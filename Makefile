@@ -218,4 +218,5 @@ bumps: $(FLOW)/top/2_floorplan.odb scripts/bump_sources.tcl
 signoff:
 	bash scripts/signoff.sh
 
+include flow/eco.mk
 include flow/handoff.mk

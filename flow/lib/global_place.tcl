@@ -55,6 +55,29 @@ if {[info exists output_buffer]} {
     }
 }
 
+# Each output buffer goes beside its pin, so that the top's 40 fF hangs on
+# a short wire and the long one lies on the buffer's input, where repair
+# sees Liberty's limit. Placed where the placer left them, beside their
+# drivers, one output of L8 reached 152.6 ps against 150 after routing.
+# Detailed placement legalises them.
+if {[info exists output_buffer]} {
+    set core [[ord::get_db_block] getCoreArea]
+    set moved 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT"} continue
+        set driver [driver_of [$bterm getNet]]
+        if {$driver eq "" || [[$driver getMaster] getName] ne $output_buffer} continue
+        set box [$bterm getBBox]
+        set half [expr {[[$driver getMaster] getWidth] / 2}]
+        set x [expr {([$box xMin] + [$box xMax]) / 2 - $half}]
+        set x [expr {max([$core xMin], min($x, [$core xMax] - 2 * $half))}]
+        $driver setLocation $x [$core yMin]
+        $driver setPlacementStatus PLACED
+        incr moved
+    }
+    utl::report "Output buffers placed beside their pins: $moved"
+}
+
 if {[info exists scan_enable_fanout]} {
     build_scan_enable_tree {*}$scan_enable_fanout {*}$scan_enable_cells
     global_connect

@@ -105,6 +105,111 @@ clock_tree_synthesis -sink_clustering_enable -no_obstruction_aware \
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
+# Wide pclk leaves split
+# ----------------------------------------------------------------------------
+
+# pclk's registers lie thinly along the spine, so the tree builder's
+# clusters span more wire than the spine's do: one leaf drove 8
+# synchronizer flops over 42 x 20 um, and its far pins saw 62 ps at the
+# typical corner against the 60 ps limit (run T9). Holding every cluster of
+# both trees to 30 um made the clk tree worse (trial, 103 ps against 72), so
+# only pclk's leaves are split here: a leaf whose pins span more than
+# pclk_leaf_span um is halved across its longer side, and the far half gets
+# a copy of the leaf's buffer at its centre, fed from the leaf's own input,
+# so it stays at the leaf's level. pclk runs at 100 MHz, so the skew this
+# adds does not bind.
+proc leaf_pin_box {net} {
+    set box {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend box [list $iterm $x $y]
+    }
+    return $box
+}
+
+proc pclk_leaves {root} {
+    set leaves {}
+    set nets [list $root]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        set sinks 0
+        set below {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+                set output [[$iterm getInst] findITerm Y]
+                if {[$output getNet] ne "NULL"} {
+                    lappend below [$output getNet]
+                }
+            } else {
+                incr sinks
+            }
+        }
+        if {$sinks > 0 && [llength $below] == 0} {
+            lappend leaves $net
+        }
+        lappend nets {*}$below
+    }
+    return $leaves
+}
+
+proc split_wide_leaves {root span_um} {
+    global block dbu
+    set split 0
+    set queue [pclk_leaves $root]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        set pins [leaf_pin_box $net]
+        if {[llength $pins] < 2} continue
+        set xs [lmap pin $pins {lindex $pin 1}]
+        set ys [lmap pin $pins {lindex $pin 2}]
+        set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {($dx + $dy) <= $span_um * $dbu} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            utl::error FLW 33 "pclk leaf [$net getName] has no buffer as its driver."
+        }
+        set axis [expr {$dx >= $dy ? 1 : 2}]
+        set pins [lsort -real -index $axis $pins]
+        set far [lrange $pins [expr {[llength $pins] / 2}] end]
+        set name pclk_split_$split
+        set buffer [odb::dbInst_create $block [$driver getMaster] ${name}_buf]
+        set half_net [odb::dbNet_create $block ${name}_net]
+        $half_net setSigType CLOCK
+        [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+        [$buffer findITerm Y] connect $half_net
+        set sum_x 0
+        set sum_y 0
+        foreach pin $far {
+            lassign $pin iterm x y
+            $iterm disconnect
+            $iterm connect $half_net
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+        $buffer setPlacementStatus PLACED
+        utl::info FLW 34 [format "pclk leaf %s over %.1f x %.1f um: %d of %d pins moved to %s." \
+            [$net getName] [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}] \
+            [llength $far] [llength $pins] ${name}_buf]
+        lappend queue $net $half_net
+        incr split
+    }
+    return $split
+}
+
+set split [split_wide_leaves $pclk_net $pclk_leaf_span]
+utl::info FLW 35 "Split $split pclk leaves wider than $pclk_leaf_span um."
+
+# ----------------------------------------------------------------------------
 # Delay chain
 # ----------------------------------------------------------------------------
 

@@ -93,6 +93,11 @@ set hold_margin       3
 # out 4% over at the lane and 14% over at the top (runs L5 and T7).
 set slew_margin      20
 
+# Half perimeter in um over which a pclk leaf's pins are split between two
+# buffers. A leaf over 42 x 20 um missed the clock slew limit at the
+# typical corner by 2 ps (run T9).
+set pclk_leaf_span   30
+
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------

@@ -9,7 +9,8 @@ design  = "build/eco/src/designs/top_eco.json"
 [files]
 synth = "build/flow/top/1_synth.v"
 odb   = "build/flow/top/6_final.odb"
-gds   = "build/flow/top/6_final.gds"
+# The frozen top's DEF streamed with the ECO lane's layout (flow/handoff.mk)
+gds   = "build/handoff/eco/top/dde_top.gds"
 
 [[macro]]
 name  = "fakeram_256x64"

@@ -59,13 +59,16 @@ top_signoff=$!
 # Late change: the frozen top streamed with the ECO lane, both signed off
 # ----------------------------------------------------------------------------
 
+# The top's build is done by now, so the top's ECO sign-off takes the full
+# count beside the lane's.
+
 step eco_lane wait "$eco_lane"
 step eco_top_gds make build/handoff/eco/top/dde_top.gds THREADS="$side_threads"
 
 verdict "$accepted" "$out/signoff_lane_eco.txt" signoff/lane_eco.toml -j "$side_threads" "${options[@]}" \
     >"$out/signoff_lane_eco_run.log" 2>&1 &
 lane_eco_signoff=$!
-step signoff_top_eco verdict "$accepted" "$out/signoff_top_eco.txt" signoff/top_eco.toml -j "$side_threads" "${options[@]}"
+step signoff_top_eco verdict "$accepted" "$out/signoff_top_eco.txt" signoff/top_eco.toml -j "$threads" "${options[@]}"
 step signoff_lane_eco wait "$lane_eco_signoff"
 step signoff_top wait "$top_signoff"
 

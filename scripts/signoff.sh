@@ -16,9 +16,15 @@ source scripts/steps.sh
 
 # RECORD=1 renews runs/signoff.csv. RELEASE=1 applies the release bars, so
 # that an open item fails and only PASS is accepted; otherwise OPEN leaves
-# the misses on the pending lists.
+# the misses on the pending lists. A release compares its figures with the
+# committed record, so the two go in separate runs: RECORD=1 on a new
+# build, the record committed, then RELEASE=1, which finds the build done.
 options=()
 accepted="PASS|OPEN"
+if [ "${RECORD:-0}" = 1 ] && [ "${RELEASE:-0}" = 1 ]; then
+    echo "signoff.sh: RECORD=1 and RELEASE=1 go in separate runs" >&2
+    exit 2
+fi
 [ "${RECORD:-0}" = 1 ] && options+=(--record)
 if [ "${RELEASE:-0}" = 1 ]; then
     options+=(--release)

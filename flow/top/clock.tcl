@@ -209,6 +209,36 @@ proc split_wide_leaves {root span_um} {
 set split [split_wide_leaves $pclk_net $pclk_leaf_span]
 utl::info FLW 35 "Split $split pclk leaves wider than $pclk_leaf_span um."
 
+# The tree builder leaves a sparse tree's leaf buffers at its branch
+# points: in T10 a BUFx12f drove 8 flops that lie within 4 x 4 um from 38
+# um east and 17 um north of them, and its far pins saw 62.2 ps at the
+# typical corner. Each pclk leaf's buffer is moved to the centre of its
+# pins, so that the long wire is the branch's, whose loads are buffer
+# inputs under Liberty's limit, and detailed placement legalises it.
+proc centre_leaf_drivers {root} {
+    set moved 0
+    foreach net [pclk_leaves $root] {
+        set pins [leaf_pin_box $net]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![llength $pins]} continue
+        set xs [lmap pin $pins {lindex $pin 1}]
+        set ys [lmap pin $pins {lindex $pin 2}]
+        set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+        set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+        $driver setLocation [expr {$x - [[$driver getMaster] getWidth] / 2}] $y
+        $driver setPlacementStatus PLACED
+        incr moved
+    }
+    return $moved
+}
+
+utl::info FLW 36 "Moved [centre_leaf_drivers $pclk_net] pclk leaf buffers to the centre of their pins."
+
 # ----------------------------------------------------------------------------
 # Delay chain
 # ----------------------------------------------------------------------------

@@ -65,15 +65,25 @@ eco-synth: $(ECO_LANE)/1_synth.v
 # The frozen database is read, never made: it is no prerequisite, so that
 # this stage cannot start the frozen flow. Its hash is in the key, so the
 # ECO runs again on a rebuilt frozen lane.
-$(ECO_LANE)/5_3_eco.key: $(ECO_LANE)/1_synth.v $(LIB_TCL) flow/lane/eco.tcl scripts/eco_patch.py \
+$(ECO_LANE)/eco.key: $(ECO_LANE)/1_synth.v $(LIB_TCL) flow/lane/eco.tcl scripts/eco_patch.py \
         constraints/lane_func.sdc flow/lane/setup.tcl FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE flow/lane/setup.tcl,$^) $(ECO_FROZEN)/6_final.odb; \
 	   $(foreach section,Synthesis Blocks Floorplan Scan Clock Route,awk -v want='$(section)' -f flow/lib/section.awk flow/lane/setup.tcl;) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+$(ECO_LANE)/5_route.odb: $(ECO_LANE)/eco.key
+	$(call run,lane,5_eco,ECO_FROZEN_DB=$(ECO_FROZEN)/6_final.odb $(OPENROAD) flow/lane/eco.tcl)
+
+# The frozen flow's threshold swaps on the routed ECO lane, as after the
+# frozen lane's route
+$(ECO_LANE)/5_3_eco.key: $(ECO_LANE)/5_route.odb $(LIB_TCL) flow/lib/eco.tcl \
+        constraints/lane_func.sdc flow/lane/setup.tcl FORCE
+	$(call key,flow/lane/setup.tcl,Blocks Clock Route)
+
 $(ECO_LANE)/5_3_eco.odb: $(ECO_LANE)/5_3_eco.key
-	$(call run,lane,5_3_eco,ECO_FROZEN_DB=$(ECO_FROZEN)/6_final.odb $(OPENROAD) flow/lane/eco.tcl)
+	$(call run,lane,5_3_eco_choose,ECO_STEP=choose $(OPENROAD) flow/lib/eco.tcl)
+	$(call run,lane,5_3_eco_apply,ECO_STEP=apply $(OPENROAD) flow/lib/eco.tcl)
 
 $(ECO_LANE)/6_final.key: $(ECO_LANE)/5_3_eco.odb $(LIB_TCL) flow/lib/final.tcl \
         constraints/lane_func.sdc constraints/lane_shift.sdc flow/lane/setup.tcl FORCE

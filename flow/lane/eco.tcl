@@ -5,7 +5,7 @@
 # The patched synthesis is compared with the frozen database, register by
 # register, and the registers whose data differ get the patched fan-in
 # logic. Every cell of the frozen lane stays where it is: the new cells go
-# into free sites, and only their nets are routed again.
+# into free sites, and their nets are routed first (see the route below).
 
 source flow/lib/setup.tcl
 
@@ -389,10 +389,15 @@ foreach name [dict keys $touched] {
 }
 utl::info FLW 88 "Wires removed from $rerouted touched nets, [dict size $touched] nets to route."
 
-# Nets named in the router's violations lose their wires and are routed
-# again, in at most two further rounds. The router can also stop on a pin of
-# an untouched net that has lost its access point (DRT-1231): that net's
-# wire is removed too, and the route runs again.
+# The first round routes the touched nets only, every other wire standing.
+# Where it leaves violations, every signal wire is removed and the whole
+# lane is routed again from the global router's guides, with the placement
+# as it is: in L9e the touched-net rounds stopped at 65 violations that
+# search and repair held for 60 iterations and that two more rounds, with
+# the named nets' wires removed, left unchanged (84 in the trial on L7).
+# The router can also stop on a pin of an untouched net that has lost its
+# access point (DRT-1231): that net's wire is removed too, and the route
+# runs again.
 proc drop_wire {net reason} {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -415,7 +420,7 @@ proc violation_nets {report} {
     return [list [regexp -all -line {^violation type:} $text] [dict keys $nets]]
 }
 
-set cleanups 0
+set route_scope touched
 for {set round 1} {1} {incr round} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $out_dir/eco_route_drc.rpt -output_maze $out_dir/logs/eco_maze.log \
@@ -433,15 +438,16 @@ for {set round 1} {1} {incr round} {
         continue
     }
     lassign [violation_nets $out_dir/eco_route_drc.rpt] violations nets
-    utl::info FLW 95 "Route round $round: $violations violations on [llength $nets] signal nets."
-    if {!$violations || $cleanups >= 2} break
-    foreach name $nets {
-        set net [$block findNet $name]
-        if {$net ne "NULL"} {
-            drop_wire $net "named in a violation"
-        }
+    utl::info FLW 95 "Route round $round, $route_scope nets: $violations violations on [llength $nets] signal nets."
+    if {!$violations || $route_scope eq "all"} break
+    set route_scope all
+    set dropped 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr dropped
     }
-    incr cleanups
+    utl::info FLW 96 "Wires removed from all $dropped routed signal nets: the lane is routed again from the guides."
 }
 check_antennas -report_file $out_dir/eco_antennas.rpt
 
@@ -515,4 +521,6 @@ foreach chain $scan_chains {
 }
 close $listing
 
-write_stage 5_3_eco
+# The routed ECO lane takes the frozen flow's threshold swaps next
+# (flow/lib/eco.tcl), as the frozen lane did after its route.
+write_stage 5_route

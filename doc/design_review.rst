@@ -118,11 +118,13 @@ the second.
          its scenes were chosen at width 8.
    W6    The lane is about 1.5 times its planned size and the top's own        stated in runs/grad_bits.rst
          logic about 1.8 times, within the specification's ceilings.
-   W7    The routed ECO can only swap Vt flavours. Buffer insertion with       open; the lane's scan-enable net and one
-         incremental routing crashed the detailed router, so slew that a       top pin behind a lane output stand in
-         faster driver cannot mend stays.                                      signoff/pending (runs L6 and T8)
-   W8    Lane hold closes with 1.3 ps to spare at the fast corner (run L6),    open
-         after the ECO moved three cells, one of them a clock-tree delay
+   W7    The routed ECO can only swap Vt flavours. Buffer insertion with       open as a limit of the flow; the slews it
+         incremental routing crashed the detailed router, so slew that a       could not mend are fixed at their cause
+         faster driver cannot mend stays.                                      (scan-enable tree, output buffers beside
+                                                                               their pins), and L9 and T11 have no pin
+                                                                               over a slew limit
+   W8    Lane hold closes with 1.3 ps to spare at the fast corner (run L6),    open; L9 closes with 1.6 ps after one
+         after the ECO moved three cells, one of them a clock-tree delay       cell moved to RVT
          buffer, since its hold loop takes every cell on a failing path.
    W9    The flat timing run times port paths against the mean arrival over    open; port paths are judged by each
          all flat registers, lanes included, not the top's own, so its hold    level's sign-off run
@@ -135,9 +137,9 @@ the second.
          With each M6 strap one shape, run T7 read 4.71%; written as 5.4 um    grid is judged by the lane's run
          shapes over the same metal, the same layout read 1.87% (trial on
          T7's database).
-   W12   Scan inputs read up to 8 ps worse in flat timing than in the lane     open; the pads are plain RVT buffers, so
-         alone, so the lane's global route pads each scan input under 16 ps    a hold miss under 16 ps on a functional
-         of hold slack with a buffer: 4,381 buffers, 8% of the lane's cells.   input is not covered by them
+   W12   Scan inputs read up to 8 ps worse in flat timing than in the lane     closed from L7: the lane's root clock
+         alone, so the lane's global route pads each scan input under 16 ps    buffer removed the difference, and the
+         of hold slack with a buffer: 4,381 buffers, 8% of the lane's cells.   pads are gone
    ====  ====================================================================  ==========================================
 
 4 Review of the late change

@@ -60,17 +60,23 @@ global routing and DRC counts do not exist for any of them.
           scan-input pads, slew margin                                                         slew open
    T8a    top on L6, incremental        grt        \-      \-           \-         \-          GRT-0228 in repair_timing: stopped
           repair at global route
-   T8     top on L6, repair on a full   final      26,465  81,300.6     +97.1      -15.3 /     see section 2.6
+   T8     top on L6, repair on a full   final      26,465  81,300.6     +97.1      -15.3 /     see section 2.7
           route, new mesh                                                          -828
    L7     lane, scan-enable tree, root  final      48,581  10,312.6     +56.5      +27.9 / 0   sign-off OPEN: 27 pass, output
           clock buffer, chains by leaf                                                         slew over 150 ps open
           40 fF outputs
-   T9     top on L7, a buffer at each   final      26,560  81,309.3     +84.8      -25.1 /     sign-off, section 2.2; flat timing
+   T9     top on L7, a buffer at each   final      26,560  81,309.3     +84.8      -25.1 /     sign-off, section 2.4; flat timing
           lane clock pin                                                           -534        passes
    L8p    L7 with BUFx12f outputs       place      45,456  10,001.1     +113.2     +0.8 / 0    no output over 150 ps
    L8g    L8p to global route           grt        \-      \-           \-         \-          GRT-0229 in repair_timing: stopped
    L8     L8p, global route repairs on  grt        48,379  10,330.6     +16.0      +1.0 / 0    no overflow; taken on to routing
           a full route
+   L9     L8 with output buffers        final      48,352  10,328.5     +41.0      +41.0 / 0   sign-off PASS (--record), section
+          beside their pins                                                                    2.1
+   T10    top on L9, wide pclk leaves   final      26,305  81,290.2     +99.5      -19.2 /     clock slew at TT failed (62.2 ps):
+          split                                                                    -445        stopped
+   T11    T10 with pclk leaf buffers    final      26,305  81,290.3     +91.8      -22.0 /     section 2.1
+          at the centre of their pins                                              -574
    =====  ============================  =========  ======  ===========  =========  ==========  =====================================
 
 Areas of the lane runs are standard-cell area; the top's include the lanes'
@@ -83,13 +89,140 @@ commit fd98708 (the lane routed with the global-route stage of 398daf9).
 L6 and T8 were made by ``make signoff`` in a clean clone (THREADS=6): the
 lane and the top's stages to the tree with the flow of commit e4d026e, and
 the top from global route on with the flow of 1cf5058, which changed no
-input of the lane's stages (section 2.6). The same stages on 8 threads in
+input of the lane's stages (section 2.7). The same stages on 8 threads in
 the working build wrote byte-identical final DEFs at both levels.
 
 2 Run records
 =============
 
-2.1 Third pass: lane (L7) and trials L8p and L8g
+2.1 Fourth pass: lane (L9) and top (T10, T11)
+---------------------------------------------
+
+L9 changes the lane's flow in one place against trial L8, whose output
+``reg_gxx[8]`` switched in 152.6 ps against 150 after routing. The BUFx12f
+output buffers stayed where timing-driven placement put them, beside their
+drivers, so the top's 40 fF hung on a long wire. Global placement now puts
+each output buffer beside its pin ("Output buffers placed beside their
+pins: 201"), and detailed placement legalises them: on L9's placement the
+farthest stands 12.7 um from its pin, and ``reg_gxx[8]`` switches in 59.6
+ps at the slow corner on placement parasitics.
+
+L9 was built in a clean clone on 8 threads (``make lane-final
+lane-abstract``): synthesis and floorplan with the flow of commit b237319,
+the stages from global placement on with that of b7de07f, and no later
+commit changes an input of the lane's stages. Hold repair after the tree
+inserted 1,868 buffers and global route 6 (L7: 2,047 and 6), and the
+routed ECO moved one cell to RVT for hold. The layout figures
+(scripts/layout_figures.sh) give 54.12% placed and 55.90% final, the
+growth being 1,017 clock buffers (+1.03 points) and 1,874 hold buffers
+(+0.74 points).
+
+.. table:: Lane L7 against L9 (sign-off figures, extracted wires)
+
+   ============================  ================  ================
+   Figure                        L7                L9
+   ============================  ================  ================
+   Setup WNS (ps, SS)            +51.0             +40.0
+   Hold WNS (ps, FF)             +0.75             +1.6
+   Cells (flow, no fill)         48,581            48,352
+   Cell area (um2)               6,729.8           6,745.7
+   Utilization placed, final     53.93%, 55.81%    54.12%, 55.90%
+   Hold buffers, pads            2,053, 0          1,874, 0
+   Power (mW)                    31.60             31.45
+   Clock latency, skew (ps)      270.6, 57.3       247.6, 35.0
+   Static drop                   0.35%             0.35%
+   Worst slew, outputs           311 ps            under 150 ps
+   ============================  ================  ================
+
+Sign-off of L9 with ``--record`` passed (SIGNOFF PASS, 28 checks passed,
+none open): no pin over a slew limit at any corner, the worst being an
+internal pin at 262.4 ps against Liberty's 320.
+
+T10 built the top on L9's views with the pclk leaves split where their
+pins spanned more than 30 um (7 leaves split). Its sign-off run, started
+with ``--record``, was stopped after the checks below had run, since it
+had failed clock slew at the typical corner again: "fail slew/func/TT:
+62.153 ps (at most 60), u_apb_regs.u_apb_port.u_core_reset_sync.stage1/CLK;
+8 of 3153 pins over". Electrical passed, the 4 pins behind lane outputs
+included, as did slack, equivalence, crossings, gate-level runs, mutants,
+LVS and drop; DRC had not run. The 8 pins lie within 4 x 4 um, so the split
+did not touch them: their leaf buffer stood 38 um east and 17 um north of
+them, where the tree builder had put it at a branch point of the sparse
+pclk tree. T11 moves every pclk leaf buffer to the centre of its pins after
+the split (14 moved): on T10's placement the farthest pclk pin is then 14
+um from its buffer, against 55.9 um.
+
+T11 was built in the same clone on 8 threads from the tree on, with the
+flow of commit b3cfb53, on L9's views. Its worst clock pin at the typical
+corner now sees 29.3 ps (``u_tap_pipe.data_stage1[34]``, a clk pin), against
+62.2 ps on a pclk pin in T10, with no pin over 60 ps. Flow figures: func
+WNS +91.8 ps and hold +1.1 ps at the final stage, 26,305 cells before fill.
+A sign-off run limited to the recorded checks and to clocks and electrical
+(``--record --only``) passed all 11: setup +91.8 ps, hold +1.1 ps, power
+140.57 mW, clock latency 429.2 ps and skew 34.9 ps at the slow corner, no
+pin over a slew limit (worst ``place1654/Y`` at 319.5 ps against Liberty's
+320, a net inside the top). The full verdicts of L9 and T11 are those of the
+release runs (section 2.2).
+
+2.2 Late change (L9e, T11e) and the release runs
+------------------------------------------------
+
+L9e is the late change built on L9's routed database by the ECO stage
+(flow/lane/eco.tcl, ``make eco-lane``, 8 threads, flow of commit 5d72b04).
+The patched synthesis changes the data of 48 registers (the 12 ``u_raw0``
+write-data bits of the pixel and 36 bits of ``write_collect``) and adds no
+register. The stage added 106 cells for the new logic and swept 72 cells of
+the old fan-in. Every frozen cell stayed locked in place, and the
+threshold-swap stage that follows found no cell to swap. Against L9 the
+share check (scripts/eco_share.tcl) counts 110 cells added, 72 removed and
+none resized or moved, 0.40% of 45,894 frozen cells against 3%.
+
+The route did not go as planned. The first round routed the touched nets
+with every other wire standing and stopped at 65 router violations on 38
+nets, which search and repair held from its fourth to its sixty-fourth
+iteration. The stage then removed every signal wire and routed the whole
+lane again from the guides, and that round stopped at the same 65: 33
+metal spacing, 13 cut spacing on V5, 12 end-of-line keep-out, 3
+end-of-line spacing and 4 shorts. Most lie between clock-tree nets and the
+supply rails on M2 or between new nets and their neighbours in the
+correlator. Since the whole-lane round gained nothing, the cause lies in
+the database the stage starts from, not in how much is routed again, and
+it is not found yet. The layout is therefore routed again throughout,
+against the specification's wish that only touched nets change. Neither
+the sign-off command's routing check nor the kit's DRC deck reports any of
+the 65 (run below).
+
+.. table:: Frozen lane L9 against its late change L9e (sign-off figures)
+
+   ============================  ================  ================
+   Figure                        L9                L9e
+   ============================  ================  ================
+   Setup WNS (ps, SS)            +40.0             +40.2
+   Hold WNS (ps, FF)             +1.6              +1.3
+   Cell area (um2)               6,745.7           6,748.7
+   Synthesized cells             43,482            43,351
+   Power (mW)                    31.45             31.49
+   Wire length (um)              190,671           192,790
+   ============================  ================  ================
+
+The release bars were applied in the clean clone of section 2.1, each run
+on its own, after a run with ``--record`` (limited to the recorded checks)
+had written that build's figures into the clone's runs/signoff.csv, the
+file committed with this record. L9 passed (29 checks, none open,
+runs/signoff_lane.txt), T11 on L9 passed (30 checks, DRC with no violation,
+runs/signoff_top.txt) and L9e passed (30 checks, with the frozen check of
+ports, pins, pin order, outline and placement against L9, and DRC with no
+violation). A first release run of L9e failed only on the record, since
+``eco_share_pct`` had not been recorded, and a first record of T11e's power
+read 14.7 mW because L9e had no whole run yet, so T11e took none of its
+lanes' power. Both were recorded again.
+
+On L9 and T11 the own checks passed: flat timing at both corners
+(runs/flat_timing.txt), scan shift on all 10 chains, layout figures, loop
+latency, the four-state reset and every self-test. On L9e scan shift passed
+on all 10 chains.
+
+2.3 Third pass: lane (L7) and trials L8p and L8g
 ------------------------------------------------
 
 L7 changes the lane's flow at four causes that runs L6 and T8 showed. The
@@ -153,7 +286,7 @@ chain listing of the tree stage was overwritten too. It was read back from
 L7's final database for the scan shift run, and it names the same first
 and last flops that L7's tree stage printed.
 
-2.2 Third pass: top (T9) and flat timing
+2.4 Third pass: top (T9) and flat timing
 ----------------------------------------
 
 T9 builds the top on L7's views, with a BUFx16f beside each lane's clock
@@ -201,13 +334,8 @@ reset run passed. These runs were made one by one in the working build,
 not by ``make signoff``, whose run from a clean checkout with the lock
 compared is still to be made on the committed flow (L8 and T10).
 
-2.3 Late change
----------------
-
-ECO_LINE
-
-2.4 Drop trials on T7's database (T7i1, T7i2)
-----------------------------------------------
+2.5 Drop trials on T7's database (T7i1, T7i2)
+---------------------------------------------
 
 Run T7's sign-off read 4.71% of static drop on VDD and 3.98% on VSS, worst
 at the lane instances. Its ir/VDD.current.csv showed why: for each lane,
@@ -246,7 +374,7 @@ only.
    T7i2    T7i1 with M8 at 12.5 um, bumps centred       1.17%       0.92%
    ======  ===========================================  ==========  ==========
 
-2.5 Second pass: lane (L6)
+2.6 Second pass: lane (L6)
 --------------------------
 
 L6 takes L4's placement again through the tree, global and detailed routing
@@ -290,7 +418,7 @@ more (clock slew, and the old fast-corner slew row) and on the record check
 (cell area 7,190 against the recorded 6,873.7 um2); the rows were mended
 before the clean clone's run, which renewed the record.
 
-2.6 Second pass: top (T8a, T8) and flat timing
+2.7 Second pass: top (T8a, T8) and flat timing
 ----------------------------------------------
 
 T8a built the top on L6's views with the new mesh and the SRAM clock
@@ -340,7 +468,7 @@ lane, fed from ``u_filter.g_line[1].stages[52]`` (-1.4 to -0.6 ps), and
 ``u_filter.mid_score[8]``/D in lane 3 (-0.7 ps), a functional input that
 the pads do not cover. The check stands failed.
 
-2.7 Routed lane (L5)
+2.8 Routed lane (L5)
 --------------------
 
 L5 takes L4's placement through the clock tree, routing and the routed ECO
@@ -381,9 +509,9 @@ applying them to the routed database in another removed all of them.
 .. image:: lane_final.png
    :width: 600
 
-The picture (runs/lane_final.png, redrawn from run L6, whose layout differs from L5 by the changes of section 2.5) shows the final lane by unit, fillers left out.
+The picture (runs/lane_final.png, redrawn from run L6, whose layout differs from L5 by the changes of section 2.6) shows the final lane by unit, fillers left out.
 
-2.8 Routed top (T7) and flat timing
+2.9 Routed top (T7) and flat timing
 -----------------------------------
 
 T7 places the top from its floorplan on L5's final views. The flow builds
@@ -436,8 +564,8 @@ top, which this pass did not make.
 
 The picture (runs/top_final.png, redrawn from run T8) shows the final top by unit, fillers left out.
 
-2.9 Placement at both levels (L4, T6)
--------------------------------------
+2.10 Placement at both levels (L4, T6)
+--------------------------------------
 
 Both levels are placed at 1.25 ns with every unit and macro at full size.
 The lane (L4) has 45,141 cells and a 192.24 x 96.12 um core at 53.7%
@@ -464,12 +592,12 @@ Not yet run: clock tree, routing, extraction and every sign-off check after
 placement. Timing at placement uses ideal clocks and no extracted wires, so
 these figures are estimates.
 
-2.10 Gradient width (G10, G12, L3)
+2.11 Gradient width (G10, G12, L3)
 ----------------------------------
 
 See runs/grad_bits.rst.
 
-2.11 Mutants read back by Yosys
+2.12 Mutants read back by Yosys
 -------------------------------
 
 The first mutant run failed before any mutant was drawn: every testbench run

@@ -1,30 +1,60 @@
 name,figure,value
 lane,bench_cycles,92883
 lane,bench_cycles_per_tile,1024
-lane,cell_area_um2,6729.76
+lane,cell_area_um2,6745.66
 lane,core_area_um2,18478.1
 lane,die_area_um2,19105.6
 lane,excepted_endpoints,0
 lane,exceptions,4
-lane,hold_slack_ns,0.000753
+lane,hold_slack_ns,0.001579
 lane,period_ns,1.25
-lane,power_mw,31.5984
-lane,setup_slack_ns,0.051008
+lane,power_mw,31.4514
+lane,setup_slack_ns,0.040022
 lane,synth_cells,43482
 lane,timed_endpoints,33694
-lane,wire_length_um,190063
+lane,wire_length_um,190671
+lane_eco,bench_cycles,92883
+lane_eco,bench_cycles_per_tile,1024
+lane_eco,cell_area_um2,6748.73
+lane_eco,core_area_um2,18478.1
+lane_eco,die_area_um2,19105.6
+lane_eco,eco_share_pct,0.396566
+lane_eco,excepted_endpoints,0
+lane_eco,exceptions,4
+lane_eco,hold_slack_ns,0.001282
+lane_eco,period_ns,1.25
+lane_eco,power_mw,31.4885
+lane_eco,setup_slack_ns,0.040161
+lane_eco,synth_cells,43351
+lane_eco,timed_endpoints,33694
+lane_eco,wire_length_um,192791
 top,bench_cycles,92883
 top,bench_cycles_per_tile,1024
-top,cell_area_um2,3423.6
+top,cell_area_um2,3404.58
 top,core_area_um2,97965.9
 top,die_area_um2,99363.3
 top,excepted_endpoints,336
 top,exceptions,20
-top,hold_slack_ns,0.000992
+top,hold_slack_ns,0.001117
 top,max_delays_ns,1.25
 top,period_ns,1.25
-top,power_mw,141.2
-top,setup_slack_ns,0.084751
+top,power_mw,140.567
+top,setup_slack_ns,0.091783
 top,synth_cells,23690
 top,timed_endpoints,14794
-top,wire_length_um,221780
+top,wire_length_um,222702
+top_eco,bench_cycles,92883
+top_eco,bench_cycles_per_tile,1024
+top_eco,cell_area_um2,3404.58
+top_eco,core_area_um2,97965.9
+top_eco,die_area_um2,99363.3
+top_eco,excepted_endpoints,336
+top_eco,exceptions,20
+top_eco,hold_slack_ns,0.001117
+top_eco,max_delays_ns,1.25
+top_eco,period_ns,1.25
+top_eco,power_mw,140.701
+top_eco,setup_slack_ns,0.091783
+top_eco,synth_cells,23690
+top_eco,timed_endpoints,14794
+top_eco,wire_length_um,222702

@@ -10,6 +10,8 @@ threads=${THREADS:-8}
 # Runs beside the top's build take fewer cores, so that the 15 cores are
 # not oversubscribed: the lane's sign-off, then the ECO stage.
 side_threads=${SIDE_THREADS:-4}
+# the top's two sign-off runs
+top_threads=${TOP_THREADS:-$threads}
 out=build/signoff_steps
 mkdir -p "$out"
 source scripts/steps.sh
@@ -55,9 +57,10 @@ bumps_current() {
 }
 step bumps bumps_current
 
+# A top's sign-off reads its lane's whole run (levels, and the lane's
+# power), so it starts once that run has ended.
 step signoff_lane wait "$lane_signoff"
-
-verdict "$accepted" "$out/signoff_top.txt" signoff/top.toml -j "$threads" "${options[@]}" \
+verdict "$accepted" "$out/signoff_top.txt" signoff/top.toml -j "$top_threads" "${options[@]}" \
     >"$out/signoff_top_run.log" 2>&1 &
 top_signoff=$!
 
@@ -65,17 +68,11 @@ top_signoff=$!
 # Late change: the frozen top streamed with the ECO lane, both signed off
 # ----------------------------------------------------------------------------
 
-# The top's build is done by now, so the top's ECO sign-off takes the full
-# count beside the lane's.
-
 step eco_lane wait "$eco_lane"
 step eco_top_gds make build/handoff/eco/top/dde_top.gds THREADS="$side_threads"
 
-verdict "$accepted" "$out/signoff_lane_eco.txt" signoff/lane_eco.toml -j "$side_threads" "${options[@]}" \
-    >"$out/signoff_lane_eco_run.log" 2>&1 &
-lane_eco_signoff=$!
-step signoff_top_eco verdict "$accepted" "$out/signoff_top_eco.txt" signoff/top_eco.toml -j "$threads" "${options[@]}"
-step signoff_lane_eco wait "$lane_eco_signoff"
+step signoff_lane_eco verdict "$accepted" "$out/signoff_lane_eco.txt" signoff/lane_eco.toml -j "$side_threads" "${options[@]}"
+step signoff_top_eco verdict "$accepted" "$out/signoff_top_eco.txt" signoff/top_eco.toml -j "$top_threads" "${options[@]}"
 step signoff_top wait "$top_signoff"
 
 # ----------------------------------------------------------------------------

@@ -60,21 +60,21 @@ start = "$frozen/6_final.odb"
 keep  = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # At most 3% of the frozen lane's instances added, removed or resized (the
-# specification's ECO limit). The frozen database built at commit 07caa98
-# holds 46,123 instances, fillers and taps left out (scripts/eco_share.tcl),
-# so each count may reach 1,383. A rebuilt frozen lane needs these figures
-# again, while the share below follows the run.
+# specification's ECO limit). The frozen lane L9 holds 45,894 instances,
+# fillers and taps left out (scripts/eco_share.tcl), so each count may
+# reach 1,376. A rebuilt frozen lane needs these figures again, while the
+# share below follows the run.
 [[goal]]
 figure = "cells_added"
-max    = 1383
+max    = 1376
 
 [[goal]]
 figure = "cells_removed"
-max    = 1383
+max    = 1376
 
 [[goal]]
 figure = "cells_resized"
-max    = 1383
+max    = 1376
 
 # The same limit on the sum, against the frozen count that this run sees: the
 # placed cells less those added, plus those removed and the five SRAMs.

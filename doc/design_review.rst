@@ -95,7 +95,7 @@ specification before the RTL was written.
 
 The table below lists what the runs and unit tests left open or showed to be
 marginal. W7 to W10 come from the first full pass (runs L5 and T7), W11 and W12 from
-the second.
+the second, and W13 to W15 from the fourth (L9, T11 and the late change).
 
 .. table:: Known weaknesses
 
@@ -140,6 +140,15 @@ the second.
    W12   Scan inputs read up to 8 ps worse in flat timing than in the lane     closed from L7: the lane's root clock
          alone, so the lane's global route pads each scan input under 16 ps    buffer removed the difference, and the
          of hold slack with a buffer: 4,381 buffers, 8% of the lane's cells.   pads are gone
+   W13   The ECO stage's detailed route leaves 65 router violations on the     open; neither the kit's DRC deck nor the
+         late change (L9e), the same whether the touched nets alone or all     sign-off routing check reports them, and
+         nets are routed again, so the stage routes the whole lane, which      their cause is not found
+         the specification does not want.
+   W14   The planned scan-enable tree loses 4 of its 584 buffers in the        open; every scan-enable pin meets its
+         tree stage's repair, and two upper buffers then drive 23 and 30       slew limit in L9
+         loads against the plan's 8.
+   W15   The GDS targets follow file dates, so a fresh clone streams both      open; the geometry comes from the same
+         levels' GDS again from unchanged databases.                           DEF, and sign-off reads the new streams
    ====  ====================================================================  ==========================================
 
 4 Review of the late change

@@ -77,6 +77,8 @@ global routing and DRC counts do not exist for any of them.
           split                                                                    -445        stopped
    T11    T10 with pclk leaf buffers    final      26,305  81,290.3     +91.8      -22.0 /     section 2.1
           at the centre of their pins                                              -574
+   L9e    late change on L9 (ECO        final      48,390  10,331.6     +39.9      +39.9 / 0   lane_eco PASS, top_eco FAIL on
+          stage)                                                                               mutants, section 2.2
    =====  ============================  =========  ======  ===========  =========  ==========  =====================================
 
 Areas of the lane runs are standard-cell area; the top's include the lanes'
@@ -205,22 +207,56 @@ the 65 (run below).
    Wire length (um)              190,671           192,790
    ============================  ================  ================
 
-The release bars were applied in the clean clone of section 2.1, each run
-on its own, after a run with ``--record`` (limited to the recorded checks)
-had written that build's figures into the clone's runs/signoff.csv, the
-file committed with this record. L9 passed (29 checks, none open,
-runs/signoff_lane.txt), T11 on L9 passed (30 checks, DRC with no violation,
-runs/signoff_top.txt) and L9e passed (30 checks, with the frozen check of
-ports, pins, pin order, outline and placement against L9, and DRC with no
-violation). A first release run of L9e failed only on the record, since
-``eco_share_pct`` had not been recorded, and a first record of T11e's power
-read 14.7 mW because L9e had no whole run yet, so T11e took none of its
-lanes' power. Both were recorded again.
+The release bars were first applied in the clean clone of section 2.1,
+each run on its own, after a run with ``--record`` (limited to the recorded
+checks) had written the build's figures into the clone's runs/signoff.csv.
+L9, T11 and L9e passed. A first release run of L9e failed only on the
+record, since ``eco_share_pct`` had not been recorded, and a first record
+of T11e's power read 14.7 mW because L9e had no whole run yet, so the top
+took none of its lanes' power. Both were recorded again, and the record was
+committed (c4914a5).
 
-On L9 and T11 the own checks passed: flat timing at both corners
-(runs/flat_timing.txt), scan shift on all 10 chains, layout figures, loop
-latency, the four-state reset and every self-test. On L9e scan shift passed
-on all 10 chains.
+``RELEASE=1 make signoff`` then ran in a clean clone of c4914a5 with the
+build folder of section 2.1 linked in (THREADS=8, SIDE_THREADS=6,
+TOP_THREADS=7). No stage ran again, but both levels' GDS and the ECO
+lane's were streamed again from unchanged databases, since those targets
+follow file dates (doc/design_review.rst, W15). Its results:
+
+.. table:: Release runs of make signoff at commit c4914a5
+
+   ==========  ====================  =========  ========  ========================================
+   Level       Layout                Setup      Hold      Verdict
+                                     (ps, SS)   (ps, FF)
+   ==========  ====================  =========  ========  ========================================
+   lane        L9                    +40.0      +1.6      PASS, 29 checks (runs/signoff_lane.txt)
+   top         T11 on L9             +91.8      +1.1      PASS, 30 checks (runs/signoff_top.txt)
+   lane_eco    L9e                   +40.2      +1.3      PASS, 30 checks
+                                                          (runs/signoff_lane_eco.txt)
+   top_eco     T11 on L9e's views    +91.8      +1.1      FAIL on mutants, 30 checks pass
+                                                          (runs/signoff_top_eco.txt)
+   ==========  ====================  =========  ========  ========================================
+
+The top with the ECO lane passed DRC on the top streamed with L9e's layout,
+LVS, the frozen check of its netlist and logic against T11, and drop and
+power as T11 (140.7 mW). It failed one check: "fail all: 66.667 % (at
+least 85), 20 of 30 caught". The late change's testbench has the bench's
+maximum of twelve runs, and gives up seven of the frozen bench's runs
+(workload, stack1, clamp_singular, ff_load, rst_core, rst_apb, boundaries)
+for the replacement cases. The new survivors lie in logic that those runs
+reach, among them the solver's multiplier and divider, the APB port's
+refusal path and the core reset synchronizer. The miss stands in
+signoff/pending. The fix is replacement runs that also carry those runs'
+stimulus, which needs new cases from the patched model.
+
+The own checks in the same run passed on L9 and T11 and on the late
+change: flat timing at both corners (hold +1.1 ps at the fast corner,
+latest arrival 509.3 ps and spread 63.0 ps, and 509.5 ps and 63.2 ps with
+L9e, runs/flat_timing.txt), scan shift on all 10 chains of each, layout
+figures, loop latency and the four-state reset, and the self-tests of flat
+timing, scan shift, layout figures and the ECO share check each failed
+their bad input. The run's summary ends in failure because of ``top_eco``.
+The run then wrote the hand-off views of both levels again, since their
+GDS had been streamed again, and those of the late change.
 
 2.3 Third pass: lane (L7) and trials L8p and L8g
 ------------------------------------------------

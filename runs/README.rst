@@ -256,7 +256,9 @@ figures, loop latency and the four-state reset, and the self-tests of flat
 timing, scan shift, layout figures and the ECO share check each failed
 their bad input. The run's summary ends in failure because of ``top_eco``.
 The run then wrote the hand-off views of both levels again, since their
-GDS had been streamed again, and those of the late change.
+GDS had been streamed again, and those of the late change, and the
+hand-off self-test failed each of its bad inputs. Its summary: "signoff: 23
+passed, 1 failed", the failure being ``signoff_top_eco``.
 
 2.3 Third pass: lane (L7) and trials L8p and L8g
 ------------------------------------------------

@@ -85,15 +85,15 @@
 +    "plusargs": [
 +      "+case=replace_workload +cases=build/eco/src/tests/cases",
 +      "+case=replace_stack_end +cases=build/eco/src/tests/cases",
-+      "+case=replace_reference +cases=build/eco/src/tests/cases",
++      "+case=replace_reference +pclk_phase_ns=7.9 +cases=build/eco/src/tests/cases",
 +      "+case=replace_overlap +cases=build/eco/src/tests/cases",
 +      "+case=replace_reset +cases=build/eco/src/tests/cases",
 +      "+case=replace_stack_lengths +cases=build/eco/src/tests/cases",
 +      "+case=replace_table +cases=build/eco/src/tests/cases",
 +      "+case=saturated +cases=build/eco/src/tests/cases",
-+      "+case=stack15 +cases=build/eco/src/tests/cases",
-+      "+case=clamp_singular +cases=build/eco/src/tests/cases",
-+      "+case=ff_load +cases=build/eco/src/tests/cases",
++      "+case=queue_full +drops +seed=3 +cases=build/eco/src/tests/cases",
++      "+case=rst_both +pclk_ns=13.7 +cases=build/eco/src/tests/cases",
++      "+case=config_change +cases=build/eco/src/tests/cases",
 +      "+case=boundaries +cases=build/eco/src/tests/cases"
 +    ]
 +  },
@@ -187,16 +187,16 @@
 +    "plusargs": [
 +      "+case=replace_workload +cases=build/eco/src/tests/cases",
 +      "+case=replace_stack_end +cases=build/eco/src/tests/cases",
-+      "+case=replace_reference +cases=build/eco/src/tests/cases",
++      "+case=replace_reference +pclk_phase_ns=7.9 +cases=build/eco/src/tests/cases",
 +      "+case=replace_overlap +cases=build/eco/src/tests/cases",
 +      "+case=replace_reset +cases=build/eco/src/tests/cases",
 +      "+case=replace_stack_lengths +cases=build/eco/src/tests/cases",
 +      "+case=replace_table +cases=build/eco/src/tests/cases",
 +      "+case=saturated +cases=build/eco/src/tests/cases",
-+      "+case=stack15 +cases=build/eco/src/tests/cases",
 +      "+case=queue_full +drops +seed=3 +cases=build/eco/src/tests/cases",
 +      "+case=rst_both +pclk_ns=13.7 +cases=build/eco/src/tests/cases",
-+      "+case=config_change +cases=build/eco/src/tests/cases"
++      "+case=config_change +cases=build/eco/src/tests/cases",
++      "+case=boundaries +cases=build/eco/src/tests/cases"
 +    ]
 +  },
 +  "spec": "build/eco/src/doc/specification.rst",

@@ -114,8 +114,11 @@ the second, and W13 to W15 from the fourth (L9, T11 and the late change).
    W4    The four-state reset run is optimistic where Icarus takes an unknown  open; sign-off's gate-level runs pass on
          condition as false, and it runs no tap stream.                        the lane's final netlist from random
                                                                                and all-ones starts
-   W5    The catch of one multiplier mutant depends on the gradient width;     open
-         its scenes were chosen at width 8.
+   W5    The catch of one multiplier mutant depends on the gradient width;     open; the late change's testbench
+         its scenes were chosen at width 8. A divider mutant (the saturation   therefore starts ``replace_overlap`` with
+         flag loaded outside its valid stage) is caught only by the scenes     those stacks, from that case's seed
+         of ``clamp_singular``: with the same kinds of stack drawn from
+         another random sequence, the late change's testbench missed it.
    W6    The lane is about 1.5 times its planned size and the top's own        stated in runs/grad_bits.rst
          logic about 1.8 times, within the specification's ceilings.
    W7    The routed ECO can only swap Vt flavours. Buffer insertion with       open as a limit of the flow; the slews it

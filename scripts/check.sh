@@ -17,6 +17,12 @@ step cases_regenerate bash -c "python3 model/gen_cases.py --out $out/cases && di
 # function at both levels
 step signoff_top_function verdict "PASS|PARTIAL|OPEN" "$out/signoff_top_function.txt" signoff/top.toml --only lock,design,bench,coverage,mutants -j "$threads" --out "$out/signoff_top_function"
 step signoff_lane_function verdict "PASS|PARTIAL|OPEN" "$out/signoff_lane_function.txt" signoff/lane.toml --only lock,design,bench -j "$threads" --out "$out/signoff_lane_function"
+
+# late change's testbench on the patched copy
+step eco_src make eco-src
+step signoff_top_eco_function verdict "PASS|PARTIAL|OPEN" "$out/signoff_top_eco_function.txt" signoff/top_eco.toml --only lock,design,bench -j "$threads" --out "$out/signoff_top_eco_function"
+
+# own checks
 step loop_latency python3 tests/loop_latency/loop_latency.py
 step reset_xcheck python3 tests/reset_xcheck/run.py
 

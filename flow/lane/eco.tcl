@@ -387,17 +387,22 @@ foreach name [dict keys $touched] {
         incr rerouted
     }
 }
-utl::info FLW 88 "Wires removed from $rerouted touched nets, [dict size $touched] nets to route."
 
-# The first round routes the touched nets only, every other wire standing.
-# Where it leaves violations, every signal wire is removed and the whole
-# lane is routed again from the global router's guides, with the placement
-# as it is: in L9e the touched-net rounds stopped at 65 violations that
-# search and repair held for 60 iterations and that two more rounds, with
-# the named nets' wires removed, left unchanged (84 in the trial on L7).
-# The router can also stop on a pin of an untouched net that has lost its
-# access point (DRT-1231): that net's wire is removed too, and the route
-# runs again.
+# Nets with a non-default rule (the tree's upper clock nets) lose their
+# wires too. The router tapers their pin segments to the default rule when
+# it routes them, but holds the same segments, read back from the database,
+# to the rule's double spacing: on L9's routed database alone it reported
+# 29 such violations, which no round cleared (L9e).
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+}
+utl::info FLW 88 "Wires removed from $rerouted touched and non-default-rule nets, [dict size $touched] touched nets to route."
+
+# Every other wire stands. The router can stop on a pin of an untouched net
+# that has lost its access point (DRT-1231): that net's wire is removed too,
+# and the route runs again.
 proc drop_wire {net reason} {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -420,34 +425,25 @@ proc violation_nets {report} {
     return [list [regexp -all -line {^violation type:} $text] [dict keys $nets]]
 }
 
-set route_scope touched
 for {set round 1} {1} {incr round} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $out_dir/eco_route_drc.rpt -output_maze $out_dir/logs/eco_maze.log \
         -drc_report_iter_step 5 -verbose 1} message]
     set text [utl::teeStringEnd]
-    if {$failed} {
-        set pins [lsort -unique [regexp -all -inline -line {DRT-1231\] Pin \S+ does not} $text]]
-        if {$round >= 6 || ![llength $pins]} {
-            utl::error FLW 93 "Detailed route failed in round $round: $message"
-        }
-        foreach line $pins {
-            regexp {Pin (\S+)/(\S+) does not} $line -> inst_name pin
-            drop_wire [[[$block findInst $inst_name] findITerm $pin] getNet] "$inst_name/$pin has no access point"
-        }
-        continue
+    if {!$failed} break
+    set pins [lsort -unique [regexp -all -inline -line {DRT-1231\] Pin \S+ does not} $text]]
+    if {$round >= 6 || ![llength $pins]} {
+        utl::error FLW 93 "Detailed route failed in round $round: $message"
     }
-    lassign [violation_nets $out_dir/eco_route_drc.rpt] violations nets
-    utl::info FLW 95 "Route round $round, $route_scope nets: $violations violations on [llength $nets] signal nets."
-    if {!$violations || $route_scope eq "all"} break
-    set route_scope all
-    set dropped 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr dropped
+    foreach line $pins {
+        regexp {Pin (\S+)/(\S+) does not} $line -> inst_name pin
+        drop_wire [[[$block findInst $inst_name] findITerm $pin] getNet] "$inst_name/$pin has no access point"
     }
-    utl::info FLW 96 "Wires removed from all $dropped routed signal nets: the lane is routed again from the guides."
+}
+lassign [violation_nets $out_dir/eco_route_drc.rpt] violations nets
+utl::info FLW 95 "Route round $round: $violations violations on [llength $nets] signal nets."
+if {$violations} {
+    utl::warn FLW 96 "The route leaves $violations violations, for the DRC deck to judge."
 }
 check_antennas -report_file $out_dir/eco_antennas.rpt
 

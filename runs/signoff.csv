@@ -21,13 +21,13 @@ lane_eco,die_area_um2,19105.6
 lane_eco,eco_share_pct,0.396566
 lane_eco,excepted_endpoints,0
 lane_eco,exceptions,4
-lane_eco,hold_slack_ns,0.001282
+lane_eco,hold_slack_ns,0.001528
 lane_eco,period_ns,1.25
-lane_eco,power_mw,31.4885
-lane_eco,setup_slack_ns,0.040161
+lane_eco,power_mw,31.4866
+lane_eco,setup_slack_ns,0.038564
 lane_eco,synth_cells,43351
 lane_eco,timed_endpoints,33694
-lane_eco,wire_length_um,192791
+lane_eco,wire_length_um,192785
 top,bench_cycles,92883
 top,bench_cycles_per_tile,1024
 top,cell_area_um2,3404.58
@@ -53,7 +53,7 @@ top_eco,exceptions,20
 top_eco,hold_slack_ns,0.001117
 top_eco,max_delays_ns,1.25
 top_eco,period_ns,1.25
-top_eco,power_mw,140.701
+top_eco,power_mw,140.693
 top_eco,setup_slack_ns,0.091783
 top_eco,synth_cells,23690
 top_eco,timed_endpoints,14794

@@ -103,8 +103,8 @@ the second, and W13 to W15 from the fourth (L9, T11 and the late change).
    Item  Weakness                                                              State
    ====  ====================================================================  ==========================================
    W1    The mutant draw catches 26 of 30, exactly the bar, so losing any one  open; four survivors (shifter
-         catch fails it.                                                       ``pixel_last``, filter ``mid_valid``,
-                                                                               ``test_frames``, ``current_step``) were
+         catch fails it. The late change's testbench catches the same 26 at    ``pixel_last``, filter ``mid_valid``,
+         the top.                                                              ``test_frames``, ``current_step``) were
                                                                                read as unreachable at the ports
    W2    The APB crossing relies on ``clk`` being much faster than ``pclk``:   open; holds at 800 MHz against 100 MHz
          a late acknowledge or refusal ends within about 7.5 ns, before the
@@ -143,10 +143,14 @@ the second, and W13 to W15 from the fourth (L9, T11 and the late change).
    W12   Scan inputs read up to 8 ps worse in flat timing than in the lane     closed from L7: the lane's root clock
          alone, so the lane's global route pads each scan input under 16 ps    buffer removed the difference, and the
          of hold slack with a buffer: 4,381 buffers, 8% of the lane's cells.   pads are gone
-   W13   The ECO stage's detailed route leaves 65 router violations on the     open; neither the kit's DRC deck nor the
-         late change (L9e), the same whether the touched nets alone or all     sign-off routing check reports them, and
-         nets are routed again, so the stage routes the whole lane, which      their cause is not found
-         the specification does not want.
+   W13   The ECO stage's detailed route leaves 65 router violations on the     closed from L9f: 29 lay on tapered pin
+         late change (L9e), the same whether the touched nets alone or all     segments of the clock nets with a
+         nets are routed again, so the stage routes the whole lane, which      non-default rule, which the stage now
+         the specification does not want.                                      routes again with the touched nets
+                                                                               (runs/README.rst, section 2.2). L9f's
+                                                                               touched nets routed with none, and 121
+                                                                               frozen nets changed their routing,
+                                                                               against 18,702 in L9e
    W14   The planned scan-enable tree loses 4 of its 584 buffers in the        open; every scan-enable pin meets its
          tree stage's repair, and two upper buffers then drive 23 and 30       slew limit in L9
          loads against the plan's 8.

@@ -33,6 +33,13 @@ passes on T11 and L9, with setup +91.8 ps and hold +19.5 ps at the slow
 corner and setup +343.9 ps and hold +1.1 ps at the fast one. Every one of
 the 10 scan chains shifts on T11 and L9 (scripts/scan_shift).
 
+The late change passes as well. Its lane, run L9f, ended SIGNOFF PASS with
+30 checks passed and none open (setup +38.6 ps, hold +1.5 ps), and T11
+timed on L9f's views and streamed with its layout ended SIGNOFF PASS with
+31 checks. Flat timing and scan shift pass on T11 with L9f too (latest
+clock arrival 510.2 ps, spread 63.9 ps). These runs were made by
+``RELEASE=1 make signoff`` at commit 6b40942.
+
 2 Lane placement
 ================
 
@@ -349,6 +356,6 @@ The rules were run once on the earlier pair of runs, T8 with L6's own views
 standing in for the ECO lane. The streamed top then matched T8's GDS under
 ``strmcmp``, its Liberty views, LEF and constraints matched the frozen
 top's line for line, and all 12 constraint checks passed. The ECO views of
-L9e and T11 were made by ``make signoff`` at commit c4914a5. The late
-change's top fails one sign-off check (mutants of its testbench), so these
-views are not released.
+L9f and T11 were made by ``RELEASE=1 make signoff`` at commit 6b40942,
+in which both levels of the late change passed sign-off. All 12 constraint checks
+passed on them in that run.

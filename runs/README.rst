@@ -13,9 +13,9 @@ Every run that decided something is listed below. Timing is at the slow
 corner (SS, 0.63 V, 100 C) with ideal clocks, 5% derate on cells and nets,
 10% on the SRAMs, 40 ps setup uncertainty, scan flip-flops and clock gates
 in. "Flow" timing leaves ``scan_en`` and ``test_mode`` free, so shift paths
-are repaired too, and "func" holds them at 0 as the ``func`` mode does. No
-run has reached clock tree synthesis or routing yet, so hold, overflow after
-global routing and DRC counts do not exist for any of them.
+are repaired too, and "func" holds them at 0 as the ``func`` mode does.
+Hold and DRC figures of the routed runs stand in their records in section
+2.
 
 .. table:: Runs
 
@@ -79,13 +79,16 @@ global routing and DRC counts do not exist for any of them.
           at the centre of their pins                                              -574
    L9e    late change on L9 (ECO        final      48,390  10,331.6     +39.9      +39.9 / 0   lane_eco PASS, top_eco FAIL on
           stage)                                                                               mutants, section 2.2
+   L9f    late change on L9, clock      final      48,390  10,331.6     +41.0      +41.0 / 0   lane_eco and top_eco PASS
+          nets with a non-default                                                              (release), section 2.2
+          rule routed again
    =====  ============================  =========  ======  ===========  =========  ==========  =====================================
 
 Areas of the lane runs are standard-cell area; the top's include the lanes'
 and SRAMs' outlines. From L5 on, the figures are on extracted wires, with
 the slow and fast corners in one session, and cells exclude fillers. Run folders are under build/flow (L0 and the gradient
 trials under build/flow/trial), and the flow's own trial log is
-build/flow/trials.txt. L4 and T6 were made with the flow and RTL of
+build/flow/trials.txt, and the late change's runs are under build/eco. L4 and T6 were made with the flow and RTL of
 commit 1c3c569, L5 and T7 with the RTL of that commit and the flow of
 commit fd98708 (the lane routed with the global-route stage of 398daf9).
 L6 and T8 were made by ``make signoff`` in a clean clone (THREADS=6): the
@@ -166,7 +169,7 @@ pin over a slew limit (worst ``place1654/Y`` at 319.5 ps against Liberty's
 320, a net inside the top). The full verdicts of L9 and T11 are those of the
 release runs (section 2.2).
 
-2.2 Late change (L9e, T11e) and the release runs
+2.2 Late change (L9e, L9f) and the release runs
 ------------------------------------------------
 
 L9e is the late change built on L9's routed database by the ECO stage
@@ -188,8 +191,8 @@ metal spacing, 13 cut spacing on V5, 12 end-of-line keep-out, 3
 end-of-line spacing and 4 shorts. Most lie between clock-tree nets and the
 supply rails on M2 or between new nets and their neighbours in the
 correlator. Since the whole-lane round gained nothing, the cause lies in
-the database the stage starts from, not in how much is routed again, and
-it is not found yet. The layout is therefore routed again throughout,
+the database the stage starts from, not in how much is routed again (found
+later, see below). The layout is therefore routed again throughout,
 against the specification's wish that only touched nets change. Neither
 the sign-off command's routing check nor the kit's DRC deck reports any of
 the 65 (run below).
@@ -259,6 +262,108 @@ The run then wrote the hand-off views of both levels again, since their
 GDS had been streamed again, and those of the late change, and the
 hand-off self-test failed each of its bad inputs. Its summary: "signoff: 23
 passed, 1 failed", the failure being ``signoff_top_eco``.
+
+Two fixes followed, one for each open point. Four of the replacement cases
+now also carry the stimulus of frozen cases (eco/README.rst).
+``replace_overlap`` begins with the seven stacks of ``clamp_singular``,
+drawn from that case's seed. ``replace_reset`` makes the resets, the write
+in flight and the reads of ``rst_core``. ``replace_reference`` adds the lane
+tables and the reload of lane 2 from ``ff_load`` and the ``presetn`` pulses
+of ``rst_apb``, and runs at ``rst_apb``'s pclk phase.
+``replace_stack_lengths`` runs 136 one-frame stacks of ``stack1``'s kind
+among 15-frame stacks with gaps and 16-frame stacks. ``boundaries`` is the
+twelfth run, and both levels run the same twelve, in 11 s at the top.
+
+The sign-off command's function checks (``--only
+lock,design,bench,mutants``, 8 threads) ran twice on the patched sources in
+a scratch clone. In the first trial the clamp stacks followed the overlap
+stacks and were drawn from the case's own random sequence, and the top
+caught 25 of 30. Mutant 16, the divider's saturation flag loaded outside
+its valid stage, survived, though ``clamp_singular`` catches it in the
+frozen testbench. With the clamp stacks first and from that case's seed,
+the top caught 26 of 30, and the four survivors are those that the frozen
+testbench leaves at T11. The lane caught 28 of 30 and 18 of 20 control
+mutants, as before. With the RTL patch left out, the patched testbench
+fails ``saturated`` and all seven replacement runs and passes the other
+four (runs/eco_bench_frozen.txt). ``RELEASE=1 make signoff`` at commit
+ec55af9, on the build above with L9e, then passed all four levels with the
+release bars, ``top_eco`` with 31 checks ("all: 86.667 % (at least 85), 26
+of 30 caught"; control 20 of 20). That run was stopped in the own checks,
+since the route fix below replaced L9e.
+
+The route's cause lies in the frozen database. Read from L9's final
+database with the fillers taken out and no wire removed, the router
+reported 29 violations (metal spacing, 4 on M1 and 25 on M2), the same
+nets and boxes as 29 of L9e's 65. The frozen route's own output, before
+fillers and threshold swaps, gave the same count. All 29 lie on the 18
+clock nets that the tree builder gave a non-default rule. The frozen route
+writes the pin segments of those nets as TAPER, at the default width and
+spacing, and a later router session that reads them back holds them to
+the rule's double spacing, which it cannot clear. The whole-lane round
+gained nothing because a second ``detailed_route`` in one session does not
+read the design again and starts from the first round's markers. The stage
+now removes the wires of the non-default-rule nets with those of the
+touched nets, and the whole-lane fallback is gone. The other 36 of L9e's
+65 lay on new nets in the patch area. No separate cause was found for
+them, and they did not come back.
+
+L9f is the late change built with that stage (commit 2271de3, ``make
+eco-lane``, 8 threads, 34 minutes). Its patch is L9e's, 110 cells added and
+72 removed, none resized or moved (0.40%). The touched-net round went from
+630 violations to 38, 35 and 0 ("Route round 1: 0 violations on 0 signal
+nets"). scripts/eco_wires.py, which compares the final DEFs net by net,
+finds 121 frozen nets whose routing changed. Among them are 16 of the 18
+clock nets, and the other two were routed again exactly as before.
+
+.. table:: Late change L9e against L9f
+
+   ================================  ================  ================
+   Figure                            L9e               L9f
+   ================================  ================  ================
+   Route violations, touched round   65                0
+   Frozen nets routed again          18,702            121
+   Setup WNS (ps, SS, sign-off)      +40.2             +38.6
+   Hold WNS (ps, FF, sign-off)       +1.3              +1.5
+   Wire length (um)                  192,791           192,785
+   Power (mW)                        31.49             31.49
+   ================================  ================  ================
+
+The sign-off figures of L9f come from a whole run of ``lane_eco`` with
+``--record``, and the top's from a ``top_eco`` run with ``--record`` limited
+to the recorded checks (power 140.69 mW). Both were committed as the record
+(6b40942).
+
+``RELEASE=1 make signoff`` then ran in a clean clone of 6b40942 with this
+build linked in (THREADS=8, SIDE_THREADS=6, TOP_THREADS=7). No stage ran
+again, and the GDS of both levels and of L9f were streamed again, since
+those targets follow file dates. All four levels passed with the release
+bars and no item open.
+
+.. table:: Release runs of make signoff at commit 6b40942
+
+   ==========  ====================  =========  ========  ========================================
+   Level       Layout                Setup      Hold      Verdict
+                                     (ps, SS)   (ps, FF)
+   ==========  ====================  =========  ========  ========================================
+   lane        L9                    +40.0      +1.6      PASS, 29 checks (runs/signoff_lane.txt)
+   top         T11 on L9             +91.8      +1.1      PASS, 30 checks (runs/signoff_top.txt)
+   lane_eco    L9f                   +38.6      +1.5      PASS, 30 checks
+                                                          (runs/signoff_lane_eco.txt)
+   top_eco     T11 on L9f's views    +91.8      +1.1      PASS, 31 checks
+                                                          (runs/signoff_top_eco.txt)
+   ==========  ====================  =========  ========  ========================================
+
+The top with L9f caught 26 of 30 drawn mutants and 20 of 20 control
+mutants, and passed DRC on the top streamed with L9f's layout, LVS and the
+frozen check against T11. The own checks passed on L9, T11 and L9f: flat
+timing at both corners (hold +1.1 ps at the fast corner, latest arrival
+509.3 ps and spread 63.0 ps, and 510.2 ps and 63.9 ps with L9f,
+runs/flat_timing.txt), scan shift on all 10 chains of each, layout
+figures, loop latency, the four-state reset, and the self-tests of flat
+timing, scan shift, layout figures and the ECO share check. It then wrote the hand-off views of both
+levels and of the late change, with all 12 constraint checks of each
+passing, and the hand-off self-test failed each of its three bad inputs.
+The run took 110 minutes and ended "signoff: 24 passed, 0 failed".
 
 2.3 Third pass: lane (L7) and trials L8p and L8g
 ------------------------------------------------

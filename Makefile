@@ -70,9 +70,9 @@ $(FLOW)/$(1)/3_1_gpl.key: $(FLOW)/$(1)/2_floorplan.odb $(LIB_TCL) flow/lib/globa
 $(FLOW)/$(1)/3_1_gpl.odb: $(FLOW)/$(1)/3_1_gpl.key
 	$$(call run,$(1),3_1_gpl,$(OPENROAD) flow/lib/global_place.tcl)
 
-$(FLOW)/$(1)/3_place.key: $(FLOW)/$(1)/3_1_gpl.odb $(LIB_TCL) flow/lib/place.tcl \
-        constraints/$(1)_func.sdc $(2) flow/$(1)/setup.tcl FORCE
-	$$(call key,flow/$(1)/setup.tcl,Blocks Placement)
+$(FLOW)/$(1)/3_place.key: $(FLOW)/$(1)/3_1_gpl.odb $(LIB_TCL) flow/lib/place.tcl flow/lib/spares.tcl \
+        flow/lib/scan.tcl constraints/$(1)_func.sdc $(2) flow/$(1)/setup.tcl FORCE
+	$$(call key,flow/$(1)/setup.tcl,Blocks Placement Spares)
 
 $(FLOW)/$(1)/3_place.odb: $(FLOW)/$(1)/3_place.key
 	$$(call run,$(1),3_place,$(OPENROAD) flow/lib/place.tcl)
@@ -92,7 +92,8 @@ $(FLOW)/$(1)/$(1)_place.png: $(FLOW)/$(1)/picture.key
 	klayout -zz -r flow/lib/picture.py -rd boxes=$$(@D)/$(1)_place.boxes -rd picture=$$@ \
 	    -rd width=1600 -rd height=$(3) > $$(@D)/logs/picture_klayout.log
 
-$(FLOW)/$(1)/4_cts.key: $(FLOW)/$(1)/3_place.odb $(LIB_TCL) flow/lib/cts.tcl flow/lib/scan.tcl flow/$(1)/clock.tcl \
+$(FLOW)/$(1)/4_cts.key: $(FLOW)/$(1)/3_place.odb $(LIB_TCL) flow/lib/cts.tcl flow/lib/scan.tcl flow/lib/spares.tcl \
+        flow/$(1)/clock.tcl \
         constraints/$(1)_func.sdc $(2) flow/$(1)/setup.tcl FORCE
 	$$(call key,flow/$(1)/setup.tcl,Blocks Scan Clock)
 

@@ -65,7 +65,7 @@ eco-synth: $(ECO_LANE)/1_synth.v
 # The frozen database is read, never made: it is no prerequisite, so that
 # this stage cannot start the frozen flow. Its hash is in the key, so the
 # ECO runs again on a rebuilt frozen lane.
-$(ECO_LANE)/eco.key: $(ECO_LANE)/1_synth.v $(LIB_TCL) flow/lane/eco.tcl scripts/eco_patch.py \
+$(ECO_LANE)/eco.key: $(ECO_LANE)/1_synth.v $(LIB_TCL) flow/lane/eco.tcl flow/lib/eco_route.tcl scripts/eco_patch.py \
         constraints/lane_func.sdc flow/lane/setup.tcl FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE flow/lane/setup.tcl,$^) $(ECO_FROZEN)/6_final.odb; \

@@ -445,16 +445,21 @@ proc gated_path {inst pin} {
 
 set scan_flops 0
 set plain_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
+    if {[string match spare_* [$inst getName]]} {
+        if {[[$inst getMaster] isSequential]} {
+            incr spare_flops
+        }
+    } elseif {[string match SDFH* $master]} {
         incr scan_flops
     } elseif {[string match DFFHQN* $master]} {
         incr plain_flops
     }
 }
 verdict scan_flops [expr {$plain_flops == 0 && $scan_flops > 0}] \
-    "$scan_flops scan flops, $plain_flops plain flops outside the reset synchronizers"
+    "$scan_flops scan flops, $plain_flops plain flops outside the reset synchronizers, $spare_flops spare flops off the chains"
 
 set stitched 0
 set problems {}
@@ -477,6 +482,12 @@ foreach chain [dict get $target chains] {
 }
 verdict scan_chains [expr {![llength $problems] && $stitched == $scan_flops}] \
     [expr {[llength $problems] ? [join $problems {; }] : "[llength [dict get $target chains]] chains, $stitched of $scan_flops flops, one clock each"}]
+
+if {[info exists scan_enable_fanout]} {
+    lassign [check_scan_enable_tree {*}$scan_enable_fanout] count faults
+    verdict scan_enable [expr {$count > 0 && ![llength $faults]}] \
+        [expr {[llength $faults] ? "[llength $faults] faults: [join [lrange $faults 0 2] {; }]" : "$count buffers, fanout at most [join $scan_enable_fanout { and }]"}]
+}
 
 # ----------------------------------------------------------------------------
 # Constraints

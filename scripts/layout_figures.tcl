@@ -95,7 +95,7 @@ proc counted {master} {
 proc cell_areas {block} {
     global lane_master slvt_suffix
     set areas [dict create logic_count 0 logic_area 0.0 slvt_count 0 slvt_area 0.0 \
-        support_area 0.0 macro_area 0.0 lanes {} macros {} cell_boxes {}]
+        support_area 0.0 macro_area 0.0 spare_area 0.0 lanes {} macros {} cell_boxes {}]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set box    [$inst getBBox]
@@ -107,6 +107,9 @@ proc cell_areas {block} {
                 dict set areas macro_area [expr {[dict get $areas macro_area] + [area $box]}]
             }
             continue
+        }
+        if {[string match spare_* [$inst getName]] && [counted $master]} {
+            dict set areas spare_area [expr {[dict get $areas spare_area] + [area $box]}]
         }
         switch -- [$master getType] {
             CORE {
@@ -204,6 +207,8 @@ if {$level eq "lane"} {
     puts [format "     placed %s: cells %.1f, taps and ties %.1f, %d macros %.1f, core %.1f um2" \
         [file tail $placed_file] [dict get $placed logic_area] [dict get $placed support_area] \
         [llength [dict get $placed macros]] [dict get $placed macro_area] $core_area]
+    puts [format "     without spares: %.2f%%, spare cells and ties %.1f um2" \
+        [expr {$utilization - 100.0 * [dict get $placed spare_area] / $core_area}] [dict get $placed spare_area]]
     set final_utilization [utilization_of $final $core_area]
     puts [format "     final %s: %.2f%%, cells %.1f, taps and ties %.1f (fill and decap not counted)" \
         [file tail $db_file] $final_utilization $logic_area $support_area]

@@ -8,6 +8,7 @@
 # into free sites, and their nets are routed first (see the route below).
 
 source flow/lib/setup.tcl
+source flow/lib/eco_route.tcl
 
 set frozen_db $::env(ECO_FROZEN_DB)
 read_db $frozen_db
@@ -171,7 +172,8 @@ utl::info FLW 85 "Patch: [llength $new_cells] cells added."
 # ----------------------------------------------------------------------------
 
 # A cell whose outputs drive nothing is removed, and so in turn are the
-# cells that fed only it. Registers, clock gates and macros stay.
+# cells that fed only it. Registers, clock gates, macros and spare cells
+# stay.
 proc load_count {net} {
     set count [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
@@ -192,6 +194,7 @@ while {[llength $work]} {
         if {![$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         if {[regexp {^(SDFH|DFF|ICG|fakeram)} [[$inst getMaster] getName]]} continue
+        if {[string match spare_* [$inst getName]]} continue
         set live 0
         set inputs {}
         foreach other [$inst getITerms] {
@@ -296,7 +299,7 @@ report_touched "Patched"
 proc hold_untouched {hold} {
     global touched
     foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[$net getSigType] in {POWER GROUND} || [string match spare_* [$net getName]]} continue
         if {![dict exists $touched [$net getName]]} {
             $net setDoNotTouch $hold
         }
@@ -388,11 +391,12 @@ foreach name [dict keys $touched] {
     }
 }
 
-# Nets with a non-default rule (the tree's upper clock nets) lose their
-# wires too. The router tapers their pin segments to the default rule when
-# it routes them, but holds the same segments, read back from the database,
-# to the rule's double spacing: on L9's routed database alone it reported
-# 29 such violations, which no round cleared (L9e).
+# Nets with a non-default rule lose their wires too. The router tapers their
+# pin segments to the default rule when it routes them, but holds the same
+# segments, read back from the database, to the rule's double spacing: on
+# L9's routed database alone it reported 29 such violations on the tree's
+# upper nets, which no round cleared (L9e). Trees built since L10 carry no
+# rule, and the loop finds nothing.
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
@@ -400,48 +404,7 @@ foreach net [$block getNets] {
 }
 utl::info FLW 88 "Wires removed from $rerouted touched and non-default-rule nets, [dict size $touched] touched nets to route."
 
-# Every other wire stands. The router can stop on a pin of an untouched net
-# that has lost its access point (DRT-1231): that net's wire is removed too,
-# and the route runs again.
-proc drop_wire {net reason} {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    utl::info FLW 94 "[$net getName] is routed again: $reason."
-}
-
-proc violation_nets {report} {
-    set source [open $report]
-    set text [read $source]
-    close $source
-    set nets {}
-    foreach {match sources} [regexp -all -inline -line {^\s*srcs: (.*)$} $text] {
-        foreach item $sources {
-            if {[regexp {^net:(.*)$} $item -> name] && $name ni {VDD VSS}} {
-                dict set nets $name 1
-            }
-        }
-    }
-    return [list [regexp -all -line {^violation type:} $text] [dict keys $nets]]
-}
-
-for {set round 1} {1} {incr round} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $out_dir/eco_route_drc.rpt -output_maze $out_dir/logs/eco_maze.log \
-        -drc_report_iter_step 5 -verbose 1} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [lsort -unique [regexp -all -inline -line {DRT-1231\] Pin \S+ does not} $text]]
-    if {$round >= 6 || ![llength $pins]} {
-        utl::error FLW 93 "Detailed route failed in round $round: $message"
-    }
-    foreach line $pins {
-        regexp {Pin (\S+)/(\S+) does not} $line -> inst_name pin
-        drop_wire [[[$block findInst $inst_name] findITerm $pin] getNet] "$inst_name/$pin has no access point"
-    }
-}
-lassign [violation_nets $out_dir/eco_route_drc.rpt] violations nets
-utl::info FLW 95 "Route round $round: $violations violations on [llength $nets] signal nets."
+lassign [route_eco_nets $out_dir/eco_route_drc.rpt $out_dir/logs/eco_maze.log] round violations nets
 if {$violations} {
     utl::warn FLW 96 "The route leaves $violations violations, for the DRC deck to judge."
 }

@@ -86,6 +86,29 @@ set place_routability 1
 set output_buffer    BUFx12f_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+
+# One cluster every 16 um in x and y over the rows, so that no cell is more
+# than about 12 um from one. Each holds what a small logic fix needs, with
+# every input on the cluster's tie cell. The spare flops hang on the clock
+# tree, so that a fix can use one without a change to the tree.
+set spare_pitch  {16.0 16.0}
+set spare_band   {}
+set spare_cells {
+    NAND2x1_ASAP7_75t_R   3
+    NOR2x1_ASAP7_75t_R    3
+    INVx1_ASAP7_75t_R     4
+    AOI21x1_ASAP7_75t_R   2
+    OAI21x1_ASAP7_75t_R   2
+    XOR2x2_ASAP7_75t_R    1
+    XNOR2x2_ASAP7_75t_R   1
+    BUFx2_ASAP7_75t_R     1
+    BUFx4_ASAP7_75t_R     1
+    SDFHx1_ASAP7_75t_L    2
+}
+
+# ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
 

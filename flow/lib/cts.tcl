@@ -4,6 +4,7 @@
 
 source flow/lib/setup.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 
 read_db $out_dir/3_place.odb
 read_constraints
@@ -32,6 +33,8 @@ utl::info FLW 20 "Took [llength $sram_pins] SRAM clock pins off the tree."
 # ----------------------------------------------------------------------------
 
 source flow/$level/clock.tcl
+
+hold_spare_cells 1
 
 # ----------------------------------------------------------------------------
 # Root buffer at the clock port
@@ -186,6 +189,18 @@ global_connect
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+
+if {[info exists scan_enable_fanout]} {
+    lassign [check_scan_enable_tree {*}$scan_enable_fanout] count faults
+    if {[llength $faults]} {
+        utl::error FLW 9 "Scan enable tree of $count buffers left the plan: [join $faults {; }]."
+    }
+    utl::info FLW 10 "Scan enable tree: $count buffers, every fanout within the plan."
+}
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -157,6 +157,7 @@ proc stitch_scan_chains {chains avoid_last column_width {by_leaf 0}} {
     set by_clock {}
     foreach inst [$block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {[string match spare_* [$inst getName]]} continue
         dict lappend by_clock [clock_port_of $inst] $inst
     }
     foreach clock [dict keys $by_clock] {
@@ -321,4 +322,58 @@ proc build_scan_enable_tree {leaf_fanout branch_fanout leaf_master branch_master
         [lindex $item 2] disconnect
         [lindex $item 2] connect $net
     }
+}
+
+# ----------------------------------------------------------------------------
+# Scan enable tree after repair
+# ----------------------------------------------------------------------------
+
+# The nets below the planned buffers are held, not the buffers: repair then
+# neither removes a buffer nor splits its net, and may still size it.
+proc set_scan_enable_tree_dont_touch {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match scan_enable_* [$inst getName]]} {
+            [[$inst findITerm Y] getNet] setDoNotTouch 1
+            incr count
+        }
+    }
+    utl::info FLW 8 "Scan enable tree: the nets of $count buffers held by dont_touch."
+    return $count
+}
+
+# Each leaf buffer drives at most leaf_fanout loads and each buffer above at
+# most branch_fanout buffers of the level below. A buffer lost in repair
+# leaves its loads on the level above and breaks one of the two. Gives the
+# buffer count and a list of faults.
+proc check_scan_enable_tree {leaf_fanout branch_fanout} {
+    set faults {}
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![regexp {^scan_enable_(\d+)_\d+$} $name -> level]} continue
+        incr count
+        set net [[$inst findITerm Y] getNet]
+        set loads {}
+        if {$net ne "NULL"} {
+            set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        }
+        if {$level == 0} {
+            if {[llength $loads] > $leaf_fanout} {
+                lappend faults "$name drives [llength $loads] loads, plan $leaf_fanout"
+            }
+            continue
+        }
+        if {[llength $loads] > $branch_fanout} {
+            lappend faults "$name drives [llength $loads] loads, plan $branch_fanout"
+        }
+        set below scan_enable_[expr {$level - 1}]_*
+        foreach iterm $loads {
+            if {![string match $below [[$iterm getInst] getName]]} {
+                lappend faults "$name drives [[$iterm getInst] getName], not a buffer of level [expr {$level - 1}]"
+                break
+            }
+        }
+    }
+    return [list $count $faults]
 }

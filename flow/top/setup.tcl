@@ -81,6 +81,28 @@ set place_density    0.60
 set place_routability 0
 
 # ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+
+# Two rows of clusters along the spine, between the lanes, with the lane's
+# kit of spare cells in each. The spine is 48.6 um tall, so every spine cell
+# lies within about 19 um of a cluster.
+set spare_pitch  {28.0 24.3}
+set spare_band   spine
+set spare_cells {
+    NAND2x1_ASAP7_75t_R   3
+    NOR2x1_ASAP7_75t_R    3
+    INVx1_ASAP7_75t_R     4
+    AOI21x1_ASAP7_75t_R   2
+    OAI21x1_ASAP7_75t_R   2
+    XOR2x2_ASAP7_75t_R    1
+    XNOR2x2_ASAP7_75t_R   1
+    BUFx2_ASAP7_75t_R     1
+    BUFx4_ASAP7_75t_R     1
+    SDFHx1_ASAP7_75t_L    2
+}
+
+# ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
 

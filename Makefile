@@ -187,7 +187,8 @@ lane-gpl top-gpl: %-gpl: $(FLOW)/%/3_1_gpl.odb
 
 check-floorplan: lane-gpl top-gpl
 
-# The floorplan check must fail on a lane whose reference SRAM is turned R90.
+# The floorplan check must fail on a lane whose reference SRAM is turned R90
+# and whose scan-enable tree lost a leaf buffer.
 check-floorplan-selftest: $(FLOW)/lane/3_1_gpl.odb
 	@mkdir -p $(FLOW)/selftest
 	GOOD_DB=$(FLOW)/lane/3_1_gpl.odb BAD_DB=$(FLOW)/selftest/bad_r90.odb \
@@ -198,6 +199,7 @@ check-floorplan-selftest: $(FLOW)/lane/3_1_gpl.odb
 	fi
 	@grep -E '^FAIL' $(FLOW)/selftest/check.log
 	@grep -Eq '^FAIL +macros' $(FLOW)/selftest/check.log
+	@grep -Eq '^FAIL +scan_enable' $(FLOW)/selftest/check.log
 
 # ----------------------------------------------------------------------------
 # Tests

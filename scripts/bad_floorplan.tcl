@@ -1,5 +1,5 @@
 # ============================================================================
-# bad_floorplan.tcl : lane database with one SRAM turned R90
+# bad_floorplan.tcl : lane with an SRAM turned and a buffer lost
 # ============================================================================
 
 read_db $::env(GOOD_DB)
@@ -17,5 +17,24 @@ if {$turned != 1} {
     puts "FAIL expected one u_ref SRAM, found $turned"
     exit 1
 }
+
+# One scan-enable leaf buffer removed as repair removes one: its loads go
+# to the buffer above it.
+set block [ord::get_db_block]
+set leaf [$block findInst scan_enable_0_0]
+if {$leaf eq "NULL"} {
+    puts "FAIL expected the scan-enable buffer scan_enable_0_0"
+    exit 1
+}
+set input [[$leaf findITerm A] getNet]
+set output [[$leaf findITerm Y] getNet]
+foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+    }
+}
+odb::dbInst_destroy $leaf
+odb::dbNet_destroy $output
 
 write_db $::env(BAD_DB)

@@ -27,12 +27,25 @@ LANE_VIEWS = $(FLOW)/lane/dde_lane.lef \
 
 # A key holds the hashes of a stage's inputs and is rewritten only when they
 # change, so a stage reruns on new content and never on a new date alone.
-# The level's settings count only by the sections of setup.tcl named in $(2).
+# The level's settings $(1) count only by the sections named in $(2), $(3)
+# names the stage's outputs, and files in $(4) are hashed without being
+# prerequisites.
+#
+# Key recipes run under make -n too, so that a dry run lists only the
+# stages whose inputs changed. A stage behind one of those is decided when
+# that one has run, so a dry run does not list it.
+#
+# Where a key is new and its outputs already stand, no older than any input
+# that the build made, the key takes their date and they are kept, so that
+# keys added to a finished build rerun nothing. Tracked files are left out
+# of that comparison, because a checkout sets their dates.
+TRACKED := $(shell git ls-files 2>/dev/null)
+
 define key
-	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE $(1),$^); \
+	+@mkdir -p $(@D)
+	+@{ sha256sum $(filter-out FORCE $(1),$^) $(4); \
 	   $(foreach section,$(2),awk -v want='$(section)' -f flow/lib/section.awk $(1);) } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	+@bash flow/lib/key.sh $@ '$(3)' '$(filter-out FORCE $(TRACKED),$^ $(4))'
 endef
 
 # Runs one tool with the level's environment and keeps its log.
@@ -50,7 +63,7 @@ endef
 define level_stages
 $(FLOW)/$(1)/1_synth.key: $(RTL_FILES) flow/lib/synth.tcl flow/lib/kit.tcl \
         flow/lib/section.awk flow/$(1)/setup.tcl FORCE
-	$$(call key,flow/$(1)/setup.tcl,Synthesis)
+	$$(call key,flow/$(1)/setup.tcl,Synthesis,$(FLOW)/$(1)/1_synth.v)
 
 $(FLOW)/$(1)/1_synth.v: $(FLOW)/$(1)/1_synth.key
 	$$(call run,$(1),1_synth,$(YOSYS) -c flow/lib/synth.tcl)
@@ -58,34 +71,34 @@ $(FLOW)/$(1)/1_synth.v: $(FLOW)/$(1)/1_synth.key
 $(FLOW)/$(1)/2_floorplan.key: $(FLOW)/$(1)/1_synth.v $(LIB_TCL) flow/lib/floorplan.tcl \
         flow/lib/scan.tcl flow/$(1)/floorplan.tcl flow/$(1)/power.tcl \
         constraints/$(1)_func.sdc $(2) flow/$(1)/setup.tcl FORCE
-	$$(call key,flow/$(1)/setup.tcl,Blocks Floorplan)
+	$$(call key,flow/$(1)/setup.tcl,Blocks Floorplan,$(FLOW)/$(1)/2_floorplan.odb)
 
 $(FLOW)/$(1)/2_floorplan.odb: $(FLOW)/$(1)/2_floorplan.key
 	$$(call run,$(1),2_floorplan,$(OPENROAD) flow/lib/floorplan.tcl)
 
 $(FLOW)/$(1)/3_1_gpl.key: $(FLOW)/$(1)/2_floorplan.odb $(LIB_TCL) flow/lib/global_place.tcl \
         flow/lib/scan.tcl constraints/$(1)_func.sdc $(2) flow/$(1)/setup.tcl FORCE
-	$$(call key,flow/$(1)/setup.tcl,Blocks Scan Placement)
+	$$(call key,flow/$(1)/setup.tcl,Blocks Scan Placement,$(FLOW)/$(1)/3_1_gpl.odb)
 
 $(FLOW)/$(1)/3_1_gpl.odb: $(FLOW)/$(1)/3_1_gpl.key
 	$$(call run,$(1),3_1_gpl,$(OPENROAD) flow/lib/global_place.tcl)
 
 $(FLOW)/$(1)/3_place.key: $(FLOW)/$(1)/3_1_gpl.odb $(LIB_TCL) flow/lib/place.tcl \
         constraints/$(1)_func.sdc $(2) flow/$(1)/setup.tcl FORCE
-	$$(call key,flow/$(1)/setup.tcl,Blocks Placement)
+	$$(call key,flow/$(1)/setup.tcl,Blocks Placement,$(FLOW)/$(1)/3_place.odb)
 
 $(FLOW)/$(1)/3_place.odb: $(FLOW)/$(1)/3_place.key
 	$$(call run,$(1),3_place,$(OPENROAD) flow/lib/place.tcl)
 
 $(FLOW)/$(1)/paths.key: $(FLOW)/$(1)/3_place.odb $(LIB_TCL) flow/lib/paths.tcl \
         constraints/$(1)_func.sdc $(2) flow/$(1)/setup.tcl FORCE
-	$$(call key,flow/$(1)/setup.tcl,Synthesis Blocks)
+	$$(call key,flow/$(1)/setup.tcl,Synthesis Blocks,$(FLOW)/$(1)/3_place_units.txt)
 
 $(FLOW)/$(1)/3_place_units.txt: $(FLOW)/$(1)/paths.key
 	$$(call run,$(1),paths,$(OPENROAD) flow/lib/paths.tcl)
 
 $(FLOW)/$(1)/picture.key: $(FLOW)/$(1)/3_place.odb flow/lib/picture.tcl flow/lib/picture.py flow/lib/kit.tcl FORCE
-	$$(call key,flow/$(1)/setup.tcl,)
+	$$(call key,flow/$(1)/setup.tcl,,$(FLOW)/$(1)/$(1)_place.png)
 
 $(FLOW)/$(1)/$(1)_place.png: $(FLOW)/$(1)/picture.key
 	$$(call run,$(1),picture,PICTURE_DB=3_place.odb PICTURE=$(1)_place $(OPENROAD) flow/lib/picture.tcl)
@@ -94,28 +107,28 @@ $(FLOW)/$(1)/$(1)_place.png: $(FLOW)/$(1)/picture.key
 
 $(FLOW)/$(1)/4_cts.key: $(FLOW)/$(1)/3_place.odb $(LIB_TCL) flow/lib/cts.tcl flow/lib/scan.tcl flow/$(1)/clock.tcl \
         constraints/$(1)_func.sdc $(2) flow/$(1)/setup.tcl FORCE
-	$$(call key,flow/$(1)/setup.tcl,Blocks Scan Clock)
+	$$(call key,flow/$(1)/setup.tcl,Blocks Scan Clock,$(FLOW)/$(1)/4_cts.odb)
 
 $(FLOW)/$(1)/4_cts.odb: $(FLOW)/$(1)/4_cts.key
 	$$(call run,$(1),4_cts,$(OPENROAD) flow/lib/cts.tcl)
 
 $(FLOW)/$(1)/5_1_grt.key: $(FLOW)/$(1)/4_cts.odb $(LIB_TCL) flow/lib/global_route.tcl \
         constraints/$(1)_func.sdc $(2) flow/$(1)/setup.tcl FORCE
-	$$(call key,flow/$(1)/setup.tcl,Blocks Floorplan Clock Route)
+	$$(call key,flow/$(1)/setup.tcl,Blocks Floorplan Clock Route,$(FLOW)/$(1)/5_1_grt.odb)
 
 $(FLOW)/$(1)/5_1_grt.odb: $(FLOW)/$(1)/5_1_grt.key
 	$$(call run,$(1),5_1_grt,$(OPENROAD) flow/lib/global_route.tcl)
 
 $(FLOW)/$(1)/5_route.key: $(FLOW)/$(1)/5_1_grt.odb $(LIB_TCL) flow/lib/route.tcl \
         $(2) flow/$(1)/setup.tcl FORCE
-	$$(call key,flow/$(1)/setup.tcl,Blocks Route)
+	$$(call key,flow/$(1)/setup.tcl,Blocks Route,$(FLOW)/$(1)/5_route.odb)
 
 $(FLOW)/$(1)/5_route.odb: $(FLOW)/$(1)/5_route.key
 	$$(call run,$(1),5_route,$(OPENROAD) flow/lib/route.tcl)
 
 $(FLOW)/$(1)/5_3_eco.key: $(FLOW)/$(1)/5_route.odb $(LIB_TCL) flow/lib/eco.tcl \
         constraints/$(1)_func.sdc $(2) flow/$(1)/setup.tcl FORCE
-	$$(call key,flow/$(1)/setup.tcl,Blocks Clock Route)
+	$$(call key,flow/$(1)/setup.tcl,Blocks Clock Route,$(FLOW)/$(1)/5_3_eco.odb)
 
 $(FLOW)/$(1)/5_3_eco.odb: $(FLOW)/$(1)/5_3_eco.key
 	$$(call run,$(1),5_3_eco_choose,ECO_STEP=choose $(OPENROAD) flow/lib/eco.tcl)
@@ -123,7 +136,7 @@ $(FLOW)/$(1)/5_3_eco.odb: $(FLOW)/$(1)/5_3_eco.key
 
 $(FLOW)/$(1)/6_final.key: $(FLOW)/$(1)/5_3_eco.odb $(LIB_TCL) flow/lib/final.tcl \
         constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(2) flow/$(1)/setup.tcl FORCE
-	$$(call key,flow/$(1)/setup.tcl,Blocks Route)
+	$$(call key,flow/$(1)/setup.tcl,Blocks Route,$(FLOW)/$(1)/6_final.odb)
 
 $(FLOW)/$(1)/6_final.odb: $(FLOW)/$(1)/6_final.key
 	$$(call run,$(1),6_final,$(OPENROAD) flow/lib/final.tcl)
@@ -161,7 +174,7 @@ $(eval $(call level_stages,top,$(LANE_VIEWS),1000,$(FLOW)/lane/6_final.gds))
 # session with several corners gives every view the slow clock-to-output.
 $(FLOW)/lane/abstract.key: $(FLOW)/lane/6_final.odb $(LIB_TCL) flow/lib/abstract.tcl \
         constraints/lane_func.sdc FORCE
-	$(call key,flow/lane/setup.tcl,Blocks Abstract)
+	$(call key,flow/lane/setup.tcl,Blocks Abstract,$(foreach corner,slow typical fast,$(FLOW)/lane/dde_lane_$(corner).lib))
 
 $(FLOW)/lane/dde_lane_%.lib: $(FLOW)/lane/abstract.key
 	$(call run,lane,abstract_$*,CORNERS=$* $(OPENROAD) flow/lib/abstract.tcl)

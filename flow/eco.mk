@@ -19,9 +19,9 @@ ECO_VIEWS    = $(ECO_LANE)/dde_lane.lef $(ECO_LANE)/dde_lane_slow.lib \
 # The copy is made again only when a tracked file or a patch changes. A
 # patch that does not apply exactly stops the build.
 $(ECO)/src.key: FORCE
-	@mkdir -p $(@D)
-	@{ git ls-files -z | xargs -0 sha256sum; sha256sum /dev/null $(ECO_PATCHES); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	+@mkdir -p $(@D)
+	+@{ git ls-files -z | xargs -0 sha256sum; sha256sum /dev/null $(ECO_PATCHES); } > $@.new
+	+@bash flow/lib/key.sh $@ '$(ECO)/src.done' ''
 
 $(ECO)/src.done: $(ECO)/src.key
 	rm -rf $(ECO_SRC)
@@ -47,10 +47,10 @@ eco-src: $(ECO)/src.done
 # The frozen flow's synthesis, reading the copy's RTL
 $(ECO_LANE)/1_synth.key: $(ECO)/src.done flow/lib/synth.tcl flow/lib/kit.tcl flow/lib/section.awk \
         flow/cells/dde_clock_gate.v flow/lane/setup.tcl FORCE
-	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE $(ECO)/src.done flow/lane/setup.tcl,$^) $(ECO_SRC)/rtl/*.v $(ECO_SRC)/rtl/*.vh; \
+	+@mkdir -p $(@D)
+	+@{ sha256sum $(filter-out FORCE $(ECO)/src.done flow/lane/setup.tcl,$^) $(ECO_SRC)/rtl/*.v $(ECO_SRC)/rtl/*.vh; \
 	   awk -v want='Synthesis' -f flow/lib/section.awk flow/lane/setup.tcl; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	+@bash flow/lib/key.sh $@ '$(ECO_LANE)/1_synth.v' '$(ECO)/src.done'
 
 $(ECO_LANE)/1_synth.v: RTL_DIR = $(ECO_SRC)/rtl
 $(ECO_LANE)/1_synth.v: $(ECO_LANE)/1_synth.key
@@ -67,10 +67,10 @@ eco-synth: $(ECO_LANE)/1_synth.v
 # ECO runs again on a rebuilt frozen lane.
 $(ECO_LANE)/eco.key: $(ECO_LANE)/1_synth.v $(LIB_TCL) flow/lane/eco.tcl scripts/eco_patch.py \
         constraints/lane_func.sdc flow/lane/setup.tcl FORCE
-	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE flow/lane/setup.tcl,$^) $(ECO_FROZEN)/6_final.odb; \
+	+@mkdir -p $(@D)
+	+@{ sha256sum $(filter-out FORCE flow/lane/setup.tcl,$^) $(ECO_FROZEN)/6_final.odb; \
 	   $(foreach section,Synthesis Blocks Floorplan Scan Clock Route,awk -v want='$(section)' -f flow/lib/section.awk flow/lane/setup.tcl;) } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	+@bash flow/lib/key.sh $@ '$(ECO_LANE)/5_route.odb' '$(ECO_LANE)/1_synth.v $(ECO_FROZEN)/6_final.odb'
 
 $(ECO_LANE)/5_route.odb: $(ECO_LANE)/eco.key
 	$(call run,lane,5_eco,ECO_FROZEN_DB=$(ECO_FROZEN)/6_final.odb $(OPENROAD) flow/lane/eco.tcl)
@@ -79,7 +79,7 @@ $(ECO_LANE)/5_route.odb: $(ECO_LANE)/eco.key
 # frozen lane's route
 $(ECO_LANE)/5_3_eco.key: $(ECO_LANE)/5_route.odb $(LIB_TCL) flow/lib/eco.tcl \
         constraints/lane_func.sdc flow/lane/setup.tcl FORCE
-	$(call key,flow/lane/setup.tcl,Blocks Clock Route)
+	$(call key,flow/lane/setup.tcl,Blocks Clock Route,$(ECO_LANE)/5_3_eco.odb)
 
 $(ECO_LANE)/5_3_eco.odb: $(ECO_LANE)/5_3_eco.key
 	$(call run,lane,5_3_eco_choose,ECO_STEP=choose $(OPENROAD) flow/lib/eco.tcl)
@@ -87,7 +87,7 @@ $(ECO_LANE)/5_3_eco.odb: $(ECO_LANE)/5_3_eco.key
 
 $(ECO_LANE)/6_final.key: $(ECO_LANE)/5_3_eco.odb $(LIB_TCL) flow/lib/final.tcl \
         constraints/lane_func.sdc constraints/lane_shift.sdc flow/lane/setup.tcl FORCE
-	$(call key,flow/lane/setup.tcl,Blocks Route)
+	$(call key,flow/lane/setup.tcl,Blocks Route,$(ECO_LANE)/6_final.odb)
 
 $(ECO_LANE)/6_final.odb: $(ECO_LANE)/6_final.key
 	$(call run,lane,6_final,$(OPENROAD) flow/lib/final.tcl)
@@ -98,7 +98,7 @@ $(ECO_LANE)/6_final.gds: $(ECO_LANE)/6_final.odb flow/lib/gds.sh
 # One timing view per session, as for the frozen lane
 $(ECO_LANE)/abstract.key: $(ECO_LANE)/6_final.odb $(LIB_TCL) flow/lib/abstract.tcl \
         constraints/lane_func.sdc FORCE
-	$(call key,flow/lane/setup.tcl,Blocks Abstract)
+	$(call key,flow/lane/setup.tcl,Blocks Abstract,$(ECO_VIEWS))
 
 $(ECO_LANE)/dde_lane_%.lib: $(ECO_LANE)/abstract.key
 	$(call run,lane,abstract_$*,CORNERS=$* $(OPENROAD) flow/lib/abstract.tcl)

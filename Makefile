@@ -141,7 +141,14 @@ $(FLOW)/$(1)/6_final.key: $(FLOW)/$(1)/5_3_eco.odb $(LIB_TCL) flow/lib/final.tcl
 $(FLOW)/$(1)/6_final.odb: $(FLOW)/$(1)/6_final.key
 	$$(call run,$(1),6_final,$(OPENROAD) flow/lib/final.tcl)
 
-$(FLOW)/$(1)/6_final.gds: $(FLOW)/$(1)/6_final.odb flow/lib/gds.sh $(4)
+# The final stage writes the netlists, parasitics and DEF beside its database.
+$(FLOW)/$(1)/6_final.v $(FLOW)/$(1)/6_final_pg.v $(FLOW)/$(1)/6_final.spef $(FLOW)/$(1)/6_final.def: \
+        $(FLOW)/$(1)/6_final.odb ;
+
+$(FLOW)/$(1)/6_gds.key: $(FLOW)/$(1)/6_final.def flow/lib/gds.sh $(4) FORCE
+	$$(call key,,,$(FLOW)/$(1)/6_final.gds)
+
+$(FLOW)/$(1)/6_final.gds: $(FLOW)/$(1)/6_gds.key
 	$$(call run,$(1),6_gds,bash flow/lib/gds.sh)
 
 $(1)-cts:       $(FLOW)/$(1)/4_cts.odb
@@ -149,7 +156,11 @@ $(1)-grt:       $(FLOW)/$(1)/5_1_grt.odb
 $(1)-route:     $(FLOW)/$(1)/5_route.odb
 $(1)-eco:       $(FLOW)/$(1)/5_3_eco.odb
 $(1)-final:     $(FLOW)/$(1)/6_final.gds
-$(FLOW)/$(1)/$(1)_final.png: $(FLOW)/$(1)/6_final.gds flow/lib/picture.tcl flow/lib/picture.py flow/lib/kit.tcl
+$(FLOW)/$(1)/picture_final.key: $(FLOW)/$(1)/6_final.odb flow/lib/picture.tcl flow/lib/picture.py \
+        flow/lib/kit.tcl FORCE
+	$$(call key,,,$(FLOW)/$(1)/$(1)_final.png)
+
+$(FLOW)/$(1)/$(1)_final.png: $(FLOW)/$(1)/picture_final.key
 	$$(call run,$(1),picture_final,PICTURE_DB=6_final.odb PICTURE=$(1)_final $(OPENROAD) flow/lib/picture.tcl)
 	klayout -zz -r flow/lib/picture.py -rd boxes=$$(@D)/$(1)_final.boxes -rd picture=$$@ \
 	    -rd width=1600 -rd height=$(3) > $$(@D)/logs/picture_final_klayout.log
@@ -164,7 +175,7 @@ $(1)-picture:   $(FLOW)/$(1)/$(1)_place.png
 endef
 
 $(eval $(call level_stages,lane,,830,))
-$(eval $(call level_stages,top,$(LANE_VIEWS),1000,$(FLOW)/lane/6_final.gds))
+$(eval $(call level_stages,top,$(LANE_VIEWS),1000,$(FLOW)/lane/6_final.gds $(FLOW)/lane/dde_lane.lef))
 
 # ----------------------------------------------------------------------------
 # Lane abstract

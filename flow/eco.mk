@@ -92,7 +92,13 @@ $(ECO_LANE)/6_final.key: $(ECO_LANE)/5_3_eco.odb $(LIB_TCL) flow/lib/final.tcl \
 $(ECO_LANE)/6_final.odb: $(ECO_LANE)/6_final.key
 	$(call run,lane,6_final,$(OPENROAD) flow/lib/final.tcl)
 
-$(ECO_LANE)/6_final.gds: $(ECO_LANE)/6_final.odb flow/lib/gds.sh
+$(ECO_LANE)/6_final.v $(ECO_LANE)/6_final_pg.v $(ECO_LANE)/6_final.spef $(ECO_LANE)/6_final.def: \
+        $(ECO_LANE)/6_final.odb ;
+
+$(ECO_LANE)/6_gds.key: $(ECO_LANE)/6_final.def flow/lib/gds.sh FORCE
+	$(call key,,,$(ECO_LANE)/6_final.gds)
+
+$(ECO_LANE)/6_final.gds: $(ECO_LANE)/6_gds.key
 	$(call run,lane,6_gds,bash flow/lib/gds.sh)
 
 # One timing view per session, as for the frozen lane
@@ -109,7 +115,10 @@ $(ECO_LANE)/dde_lane.lef: $(ECO_LANE)/dde_lane_slow.lib
 # Share of changed cells
 # ----------------------------------------------------------------------------
 
-$(ECO_LANE)/eco_share.txt: $(ECO_LANE)/6_final.odb scripts/eco_share.tcl
+$(ECO_LANE)/eco_share.key: $(ECO_LANE)/6_final.odb scripts/eco_share.tcl FORCE
+	$(call key,,,$(ECO_LANE)/eco_share.txt,$(ECO_FROZEN)/6_final.odb)
+
+$(ECO_LANE)/eco_share.txt: $(ECO_LANE)/eco_share.key
 	FROZEN_DB=$(ECO_FROZEN)/6_final.odb ECO_DB=$(ECO_LANE)/6_final.odb SHARE_REPORT=$@.new \
 	    $(OPENROAD) scripts/eco_share.tcl > $(ECO_LANE)/logs/eco_share.log 2>&1 || \
 	    { tail -20 $(ECO_LANE)/logs/eco_share.log; exit 1; }

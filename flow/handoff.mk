@@ -3,7 +3,7 @@
 # ============================================================================
 
 HANDOFF          ?= build/handoff
-HANDOFF_ECO_LANE ?= build/eco/flow/lane
+HANDOFF_ECO_LANE ?= $(ECO_LANE)
 CONSTRAINTS      ?= constraints
 HANDOFF_CORNERS  := slow typical fast
 HANDOFF_MODES    := func shift
@@ -35,11 +35,6 @@ define copy_view
 	    *)     { echo "// $$note"; cat $(1); } > $@ ;; \
 	esac
 endef
-
-# The final stage writes the netlists, parasitics and DEF beside its database.
-$(foreach build,$(FLOW)/lane $(FLOW)/top $(HANDOFF_ECO_LANE), \
-    $(eval $(build)/6_final.v $(build)/6_final_pg.v $(build)/6_final.spef $(build)/6_final.def: \
-        $(build)/6_final.odb ;))
 
 # ----------------------------------------------------------------------------
 # Views common to both levels

@@ -14,6 +14,7 @@ STA              := sta -no_init -no_splash -exit -threads $(THREADS)
 # Stem of a per-mode, per-corner target such as func_slow
 handoff_mode   = $(word 1,$(subst _, ,$*))
 handoff_corner = $(word 2,$(subst _, ,$*))
+handoff_stems := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 
 # Every view of one level: $(1) folder, $(2) design
 handoff_files = $(1)/$(2).gds $(1)/$(2).lef $(1)/$(2).v $(1)/$(2)_pg.v \
@@ -40,51 +41,84 @@ endef
 # Views common to both levels
 # ----------------------------------------------------------------------------
 
+# Each view hangs on a key in the folder's keys/, as a flow stage does, so
+# that it is made again on new content and never on a new date alone. Keys
+# are named as targets, since make would take a key that only a pattern
+# rule names for an intermediate file and rebuild the view when it is new.
+
 # $(1) hand-off folder, $(2) level, $(3) design, $(4) build folder with the
 # final database, $(5) hand-off folder of the lane views a top reads
 define handoff_level
-$(1)/$(3).v: $(4)/6_final.v
-	$$(call copy_view,$$<,written by write_verilog in the final stage)
+$(1)/keys/$(3).v.key: $(4)/6_final.v FORCE
+	$$(call key,,,$(1)/$(3).v)
 
-$(1)/$(3)_pg.v: $(4)/6_final_pg.v
-	$$(call copy_view,$$<,written by write_verilog -include_pwr_gnd in the final stage)
+$(1)/$(3).v: $(1)/keys/$(3).v.key
+	$$(call copy_view,$(4)/6_final.v,written by write_verilog in the final stage)
+
+$(1)/keys/$(3)_pg.v.key: $(4)/6_final_pg.v FORCE
+	$$(call key,,,$(1)/$(3)_pg.v)
+
+$(1)/$(3)_pg.v: $(1)/keys/$(3)_pg.v.key
+	$$(call copy_view,$(4)/6_final_pg.v,written by write_verilog -include_pwr_gnd in the final stage)
 
 # ASAP7 has one extraction model, so one extraction serves every corner.
-$(1)/$(3)_%.spef: $(4)/6_final.spef
-	$$(call copy_view,$$<,extracted in the final stage by OpenRCX with the kit's rcx_patterns.rules (one model for every corner))
+$(foreach corner,$(HANDOFF_CORNERS),$(1)/keys/$(3)_$(corner).spef.key): $(1)/keys/$(3)_%.spef.key: \
+        $(4)/6_final.spef FORCE
+	$$(call key,,,$(1)/$(3)_$$*.spef)
+
+$(1)/$(3)_%.spef: $(1)/keys/$(3)_%.spef.key
+	$$(call copy_view,$(4)/6_final.spef,extracted in the final stage by OpenRCX with the kit's rcx_patterns.rules (one model for every corner))
 
 # Constraints with numeric offsets, one session for each mode and corner
-$(1)/$(3)_%.sdc: $(4)/6_final.odb $(4)/6_final.spef $(CONSTRAINTS)/$(2)_func.sdc \
+$(foreach stem,$(handoff_stems),$(1)/keys/$(3)_$(stem).sdc.key): $(1)/keys/$(3)_%.sdc.key: \
+        $(4)/6_final.odb $(4)/6_final.spef $(CONSTRAINTS)/$(2)_func.sdc \
         $(CONSTRAINTS)/$(2)_shift.sdc flow/lib/handoff_sdc.tcl $(LIB_TCL) \
-        $(if $(5),$(foreach corner,$(HANDOFF_CORNERS),$(5)/dde_lane_$(corner).lib))
+        $(if $(5),$(foreach corner,$(HANDOFF_CORNERS),$(5)/dde_lane_$(corner).lib)) FORCE
+	$$(call key,,,$(1)/$(3)_$$*.sdc)
+
+$(1)/$(3)_%.sdc: $(1)/keys/$(3)_%.sdc.key
 	$$(call run,$(2),handoff_sdc_$$*,CORNERS=$$(handoff_corner) HANDOFF_MODE=$$(handoff_mode) \
 	    HANDOFF_DB=$(4)/6_final.odb HANDOFF_SPEF=$(4)/6_final.spef HANDOFF_SDC=$$@ \
 	    HANDOFF_WORK=$(1)/check HANDOFF_CONSTRAINTS=$(CONSTRAINTS) $(OPENROAD) flow/lib/handoff_sdc.tcl)
 
 # Each written file must read in a plain sta and time every port as the
-# committed constraints did.
-$(1)/check/$(3)_%.sdc_check: $(1)/$(3)_%.sdc $(1)/$(3).v $(1)/$(3)_slow.spef \
-        $(1)/$(3)_typical.spef $(1)/$(3)_fast.spef flow/lib/handoff_check.tcl
+# committed constraints did. The session writes each port's slack beside
+# the file, for this check.
+$(foreach stem,$(handoff_stems),$(1)/keys/$(3)_$(stem).sdc_check.key): $(1)/keys/$(3)_%.sdc_check.key: \
+        $(1)/$(3)_%.sdc $(1)/$(3).v $(1)/$(3)_slow.spef \
+        $(1)/$(3)_typical.spef $(1)/$(3)_fast.spef flow/lib/handoff_check.tcl flow/lib/kit.tcl \
+        $(if $(5),$(foreach corner,$(HANDOFF_CORNERS),$(5)/dde_lane_$(corner).lib)) FORCE
+	$$(call key,,,$(1)/check/$(3)_$$*.sdc_check,$(1)/check/$(3)_$$*.slack)
+
+$(1)/check/$(3)_%.sdc_check: $(1)/keys/$(3)_%.sdc_check.key
 	@echo "handoff: check $(3)_$$*.sdc"
 	@HANDOFF_DESIGN=$(3) HANDOFF_CORNER=$$(handoff_corner) HANDOFF_NETLIST=$(1)/$(3).v \
-	    HANDOFF_SPEF=$(1)/$(3)_$$(handoff_corner).spef HANDOFF_SDC=$$< \
+	    HANDOFF_SPEF=$(1)/$(3)_$$(handoff_corner).spef HANDOFF_SDC=$(1)/$(3)_$$*.sdc \
 	    HANDOFF_SLACK=$(1)/check/$(3)_$$*.slack \
 	    HANDOFF_BLOCK_LIBS="$(if $(5),$(5)/dde_lane_$$(handoff_corner).lib)" \
 	    $(STA) flow/lib/handoff_check.tcl > $$@.log 2>&1 || { tail -5 $$@.log; exit 1; }
 	@grep '^PASS' $$@.log > $$@
 
-# Port table and clock figures, after the LEF is read back
-$(1)/$(3)_ports.csv: $(4)/6_final.odb $(1)/$(3).lef flow/lib/handoff_views.tcl $(LIB_TCL) \
-        $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)/$(3)_$(mode)_$(corner).sdc))
+# Port table and clock figures, after the LEF is read back, from the
+# files that the constraint sessions leave in check/
+$(1)/keys/$(3)_ports.csv.key: $(4)/6_final.odb $(1)/$(3).lef flow/lib/handoff_views.tcl $(LIB_TCL) \
+        $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)/$(3)_$(mode)_$(corner).sdc)) FORCE
+	$$(call key,,,$(1)/$(3)_ports.csv,$(foreach mode,$(HANDOFF_MODES),$(1)/check/$(3)_$(mode)_slow.written.sdc \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(1)/check/$(3)_$(mode)_$(corner).clock)))
+
+$(1)/$(3)_ports.csv: $(1)/keys/$(3)_ports.csv.key
 	$$(call run,$(2),handoff_ports,HANDOFF_STEP=ports HANDOFF_DB=$(4)/6_final.odb HANDOFF_DIR=$(1) \
 	    HANDOFF_WORK=$(1)/check HANDOFF_CONSTRAINTS=$(CONSTRAINTS) $(OPENROAD) flow/lib/handoff_views.tcl)
 
 $(1)/$(3)_clock.csv: $(1)/$(3)_ports.csv ;
 
-$(1)/manifest.csv: $(call handoff_files,$(1),$(3))
+$(1)/keys/manifest.csv.key: $(call handoff_files,$(1),$(3)) FORCE
+	$$(call key,,,$(1)/manifest.csv)
+
+$(1)/manifest.csv: $(1)/keys/manifest.csv.key
 	@{ echo "# manifest.csv : generated by flow/handoff.mk, sizes and SHA-256 of the $(2) views"; \
 	   echo "file,bytes,sha256"; \
-	   cd $(1) && for file in $$(notdir $$(filter-out %.sdc_check,$$^)); do \
+	   cd $(1) && for file in $$(notdir $$(filter-out %.sdc_check,$(call handoff_files,$(1),$(3)))); do \
 	       echo "$$$$file,$$$$(stat -c %s $$$$file),$$$$(sha256sum $$$$file | cut -d' ' -f1)"; \
 	   done; } > $$@
 endef
@@ -96,14 +130,24 @@ endef
 # The lane's own flow writes its layout and abstract: $(1) hand-off
 # folder, $(2) build folder
 define handoff_lane
-$(1)/dde_lane.gds: $(2)/6_final.gds
-	$$(call copy_view,$$<,streamed by flow/lib/gds.sh)
+$(1)/keys/dde_lane.gds.key: $(2)/6_final.gds FORCE
+	$$(call key,,,$(1)/dde_lane.gds)
 
-$(1)/dde_lane.lef: $(2)/dde_lane.lef
-	$$(call copy_view,$$<,written by flow/lib/abstract.tcl)
+$(1)/dde_lane.gds: $(1)/keys/dde_lane.gds.key
+	$$(call copy_view,$(2)/6_final.gds,streamed by flow/lib/gds.sh)
 
-$(1)/dde_lane_%.lib: $(2)/dde_lane_%.lib
-	$$(call copy_view,$$<,written by flow/lib/abstract.tcl)
+$(1)/keys/dde_lane.lef.key: $(2)/dde_lane.lef FORCE
+	$$(call key,,,$(1)/dde_lane.lef)
+
+$(1)/dde_lane.lef: $(1)/keys/dde_lane.lef.key
+	$$(call copy_view,$(2)/dde_lane.lef,written by flow/lib/abstract.tcl)
+
+$(foreach corner,$(HANDOFF_CORNERS),$(1)/keys/dde_lane_$(corner).lib.key): $(1)/keys/dde_lane_%.lib.key: \
+        $(2)/dde_lane_%.lib FORCE
+	$$(call key,,,$(1)/dde_lane_$$*.lib)
+
+$(1)/dde_lane_%.lib: $(1)/keys/dde_lane_%.lib.key
+	$$(call copy_view,$(2)/dde_lane_$$*.lib,written by flow/lib/abstract.tcl)
 
 $(call handoff_level,$(1),lane,dde_lane,$(2),)
 endef
@@ -116,15 +160,23 @@ endef
 # written here, the LEF with the slow one: $(1) hand-off folder, $(2) lane
 # hand-off folder, whose timing views the sessions read
 define handoff_top
-$(1)/dde_top_%.lib: $(FLOW)/top/6_final.odb $(FLOW)/top/6_final.spef $(CONSTRAINTS)/top_func.sdc \
-        flow/lib/handoff_views.tcl $(LIB_TCL) $(2)/dde_lane_%.lib
+$(foreach corner,$(HANDOFF_CORNERS),$(1)/keys/dde_top_$(corner).lib.key): $(1)/keys/dde_top_%.lib.key: \
+        $(FLOW)/top/6_final.odb $(FLOW)/top/6_final.spef $(CONSTRAINTS)/top_func.sdc \
+        flow/lib/handoff_views.tcl $(LIB_TCL) $(2)/dde_lane_%.lib FORCE
+	$$(call key,,,$(1)/dde_top_$$*.lib)
+
+$(1)/dde_top_%.lib: $(1)/keys/dde_top_%.lib.key
 	$$(call run,top,handoff_abstract_$$*,CORNERS=$$* HANDOFF_STEP=abstract HANDOFF_DB=$(FLOW)/top/6_final.odb \
 	    HANDOFF_SPEF=$(FLOW)/top/6_final.spef HANDOFF_DIR=$(1) HANDOFF_WORK=$(1)/check \
 	    HANDOFF_CONSTRAINTS=$(CONSTRAINTS) $$(if $$(filter slow,$$*),HANDOFF_LEF=1) \
 	    $(OPENROAD) flow/lib/handoff_views.tcl)
 	$$(call copy_view,$(1)/check/dde_top_$$*.lib,written by write_timing_model in flow/lib/handoff_views.tcl)
 
-$(1)/dde_top.lef: $(1)/dde_top_slow.lib
+# The slow session writes the LEF beside its timing view.
+$(1)/keys/dde_top.lef.key: $(1)/dde_top_slow.lib FORCE
+	$$(call key,,,$(1)/dde_top.lef,$(1)/check/dde_top.lef)
+
+$(1)/dde_top.lef: $(1)/keys/dde_top.lef.key
 	$$(call copy_view,$(1)/check/dde_top.lef,written by write_abstract_lef in flow/lib/handoff_views.tcl)
 
 $(call handoff_level,$(1),top,dde_top,$(FLOW)/top,$(2))
@@ -137,8 +189,11 @@ endef
 $(eval $(call handoff_lane,$(HANDOFF)/frozen/lane,$(FLOW)/lane))
 $(eval $(call handoff_top,$(HANDOFF)/frozen/top,$(HANDOFF)/frozen/lane))
 
-$(HANDOFF)/frozen/top/dde_top.gds: $(FLOW)/top/6_final.gds
-	$(call copy_view,$<,streamed by flow/lib/gds.sh)
+$(HANDOFF)/frozen/top/keys/dde_top.gds.key: $(FLOW)/top/6_final.gds FORCE
+	$(call key,,,$(HANDOFF)/frozen/top/dde_top.gds)
+
+$(HANDOFF)/frozen/top/dde_top.gds: $(HANDOFF)/frozen/top/keys/dde_top.gds.key
+	$(call copy_view,$(FLOW)/top/6_final.gds,streamed by flow/lib/gds.sh)
 
 handoff: $(HANDOFF)/frozen/lane/manifest.csv $(HANDOFF)/frozen/top/manifest.csv
 
@@ -156,8 +211,11 @@ $(eval $(call handoff_top,$(HANDOFF)/eco/top,$(HANDOFF)/eco/lane))
 # KLayout finds the LEFs from the DEF's real folder, so the DEF is copied,
 # not linked. A macro missing from the LEFs is streamed as an empty box at
 # the wrong origin without an error, so the log is read for it.
-$(HANDOFF)/eco/top/dde_top.gds: $(FLOW)/top/6_final.def $(HANDOFF_ECO_LANE)/6_final.gds \
-        $(HANDOFF_ECO_LANE)/dde_lane.lef flow/lib/gds.sh
+$(HANDOFF)/eco/top/keys/dde_top.gds.key: $(FLOW)/top/6_final.def $(HANDOFF_ECO_LANE)/6_final.gds \
+        $(HANDOFF_ECO_LANE)/dde_lane.lef flow/lib/gds.sh FORCE
+	$(call key,,,$(HANDOFF)/eco/top/dde_top.gds)
+
+$(HANDOFF)/eco/top/dde_top.gds: $(HANDOFF)/eco/top/keys/dde_top.gds.key
 	@echo "handoff: $@"
 	@rm -rf $(@D)/gds
 	@mkdir -p $(@D)/gds/build/flow $(@D)/logs

@@ -154,8 +154,11 @@ the second, and W13 to W15 from the fourth (L9, T11 and the late change).
    W14   The planned scan-enable tree loses 4 of its 584 buffers in the        open; every scan-enable pin meets its
          tree stage's repair, and two upper buffers then drive 23 and 30       slew limit in L9
          loads against the plan's 8.
-   W15   The GDS targets follow file dates, so a fresh clone streams both      open; the geometry comes from the same
-         levels' GDS again from unchanged databases.                           DEF, and sign-off reads the new streams
+   W15   The GDS targets follow file dates, so a fresh clone streams both      closed: GDS, final pictures and hand-off
+         levels' GDS again from unchanged databases.                           views hang on keys of their inputs'
+                                                                               content, so on the release build with
+                                                                               every source touched again make -n
+                                                                               lists key checks only
    ====  ====================================================================  ==========================================
 
 4 Review of the late change

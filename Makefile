@@ -18,7 +18,7 @@ LANE_VIEWS = $(FLOW)/lane/dde_lane.lef \
 .PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-paths lane-picture check check-floorplan-selftest cases \
         lane-cts lane-grt lane-route lane-eco lane-final top-cts top-grt top-route top-eco top-final \
         lane-abstract top-synth top-floorplan top-gpl top-place top-paths top-picture \
-        check-floorplan signoff bumps FORCE
+        check-floorplan signoff bumps paths-excerpts FORCE
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
@@ -241,6 +241,20 @@ bumps: $(FLOW)/top/2_floorplan.odb scripts/bump_sources.tcl
 # Both levels to GDS, the sign-off runs and the project's own checks.
 signoff:
 	bash scripts/signoff.sh
+
+# Worst setup and hold paths of each level's sign-off run into runs/. Each
+# run is named, as in LANE_RUN="L9 (release 1.0, commit 6b40942)".
+SIGNOFF_RUNS ?= build/signoff
+export LANE_RUN TOP_RUN LANE_ECO_RUN TOP_ECO_RUN
+
+paths-excerpts:
+	@for run in "$$LANE_RUN" "$$TOP_RUN" "$$LANE_ECO_RUN" "$$TOP_ECO_RUN"; do \
+	    [ -n "$$run" ] || { echo "paths-excerpts: name LANE_RUN, TOP_RUN, LANE_ECO_RUN and TOP_ECO_RUN"; exit 1; }; \
+	done
+	python3 scripts/paths_excerpt.py --run "$$LANE_RUN" $(SIGNOFF_RUNS)/lane runs/lane_paths.txt
+	python3 scripts/paths_excerpt.py --run "$$TOP_RUN" $(SIGNOFF_RUNS)/top runs/top_paths.txt
+	python3 scripts/paths_excerpt.py --run "$$LANE_ECO_RUN" $(SIGNOFF_RUNS)/lane_eco runs/lane_eco_paths.txt
+	python3 scripts/paths_excerpt.py --run "$$TOP_ECO_RUN" $(SIGNOFF_RUNS)/top_eco runs/top_eco_paths.txt
 
 include flow/eco.mk
 include flow/handoff.mk

@@ -365,6 +365,15 @@ levels and of the late change, with all 12 constraint checks of each
 passing, and the hand-off self-test failed each of its three bad inputs.
 The run took 110 minutes and ended "signoff: 24 passed, 0 failed".
 
+The worst setup and hold path of each mode in these four runs, at the
+corner where each is worst, are copied from their timing reports into
+runs/lane_paths.txt (L9), runs/top_paths.txt (T11), runs/lane_eco_paths.txt
+(L9f) and runs/top_eco_paths.txt (T11 on L9f's views) by ``make
+paths-excerpts`` (scripts/paths_excerpt.py). The top's worst setup path in
+shift mode is the ``rst_n`` input to the core reset synchronizer, timed
+against its maximum delay with 725.2 ps to spare, and the clock paths of
+that mode have more.
+
 2.3 Third pass: lane (L7) and trials L8p and L8g
 ------------------------------------------------
 

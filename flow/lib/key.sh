@@ -35,8 +35,9 @@ if [ -n "$oldest" ]; then
         mv "$key.made" "$key"
         rm "$key.new"
         exit 0
-    elif [ ! -e "$key" ]; then
-        # New key on a finished build
+    elif [ ! -e "$key" ] && [ ${#built[@]} -gt 0 ]; then
+        # New key on a finished build, judged by the dates of the inputs
+        # that the build made, since a checkout sets those of the sources
         for input in "${built[@]}"; do
             if [ "$input" -nt "$oldest" ]; then
                 oldest=

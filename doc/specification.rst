@@ -524,3 +524,92 @@ last frame takes the next stack's frame 0 as R, as a read of ``u_ref`` at
 shift time would. The case with the table write must also change one
 against a model that skips the substitution where the reference pixel is
 itself saturated.
+
+12 Metal-only change
+====================
+
+This section applies to the metal-only build of the lane, which is built
+from the sources with the late change's patches (section 11) and then the
+metal-only change's RTL patch applied (meco/rtl.patch). It differs from the
+late change's build in the threshold test alone. Sections 3.7 and 11 still
+hold for the frozen and late-change builds. Ports, registers, SRAM slots, the
+outline, the pins and the top are the same in all three builds. The change
+is made on the late change's routed lane by connecting spare cells and
+changing wires, with no cell added, removed, resized or moved.
+
+12.1 Function
+-------------
+
+A pixel is a candidate when its score is at least ``THRESHOLD`` (signed), it
+is in a reporting column (interface, section 3.2), its score is above that of
+each in-tile neighbour that comes before it in raster order and at least that
+of each in-tile neighbour after it. Only the first condition differs from
+section 3.7: a score equal to ``THRESHOLD`` now qualifies. The plateau and
+neighbour rules are unchanged, so a plateau whose score equals ``THRESHOLD``
+reports its first pixel in raster order and no other.
+
+In ``dde_matched_filter`` the test is the last term of ``peak``, which
+compares ``left_score`` with ``test_threshold`` as two signed 16-bit values,
+``>`` in the earlier builds and ``>=`` in this one.
+
+The table below gives the outcome at the limits of the score range and
+where the two builds part.
+
+.. table:: Threshold cases
+
+   ================================  ==================================================
+   Case                              Outcome in the metal-only build
+   ================================  ==================================================
+   score equal to ``THRESHOLD``      candidate if the other three conditions hold. The
+                                     candidate word's score field then equals
+                                     ``THRESHOLD``.
+   score one below ``THRESHOLD``     never a candidate, as in the earlier builds
+   ``THRESHOLD`` = 0x7FFF (32767),   a pixel whose score is clamped at 32767 is a
+   its reset value                   candidate when the other conditions hold. In the
+                                     earlier builds this threshold reports nothing.
+   ``THRESHOLD`` = 0x8000 (-32768)   every score passes the threshold test. A score of
+                                     -32768 can pass the neighbour rule only at a
+                                     pixel with no earlier in-tile neighbour, pixel
+                                     (0, 0), which only lane 0 reports. With its later
+                                     neighbours at -32768 too, lane 0 reports it, and
+                                     the earlier builds do not.
+   counts                            the trailers' ``written`` and ``dropped`` fields,
+                                     ``DROPPED`` and the queue's level count the added
+                                     candidates like any other.
+   ================================  ==================================================
+
+12.2 Interface and reference model
+----------------------------------
+
+The interface specification holds for the metal-only build as written. It
+gives ``THRESHOLD`` as a signed score threshold, taken with the stack's
+snapshot, and leaves the candidate test to this specification, so none of
+its tables or rules changes.
+
+In the patched sources the reference model applies the test of section
+12.1. The strict test of section 3.7 remains available in the model as an
+option, through which the case generator shows that each new run tells the
+two builds apart.
+
+12.3 Verification
+-----------------
+
+The reference model and the testbench of the metal-only build follow
+section 12.1, and the runs of section 11.3 stay. The runs must add the
+cases below, each with a score exactly equal to ``THRESHOLD``.
+
+* single pixels in reporting columns 0 and 1 of lane 0 and 30 and 31 of lane
+  3, in rows 0 and 31, and in the corners (0, 0) of lane 0 and (31, 31) of
+  lane 3
+* plateaus of two to four pixels, in a row, a column, a diagonal, an
+  anti-diagonal and a square, one of them on column 0 of lane 0, of which
+  only the first pixel in raster order may report
+* ``THRESHOLD`` at 32767, with clamped scores at single pixels and plateaus
+  in the reporting edge columns and rows
+* ``THRESHOLD`` at -32768, with pixel (0, 0) of lane 0 and its later
+  neighbours at -32768
+* scores one below ``THRESHOLD``, which must not report, and one above, which
+  must
+
+Each stack of these cases must change at least one checked word against the
+late change's build, so that the runs cannot pass on that lane.

@@ -219,4 +219,5 @@ signoff:
 	bash scripts/signoff.sh
 
 include flow/eco.mk
+include flow/meco.mk
 include flow/handoff.mk

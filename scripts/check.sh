@@ -22,6 +22,10 @@ step signoff_lane_function verdict "PASS|PARTIAL|OPEN" "$out/signoff_lane_functi
 step eco_src make eco-src
 step signoff_top_eco_function verdict "PASS|PARTIAL|OPEN" "$out/signoff_top_eco_function.txt" signoff/top_eco.toml --only lock,design,bench -j "$threads" --out "$out/signoff_top_eco_function"
 
+# metal-only change's testbench on its patched copy
+step meco_src make meco-src
+step signoff_top_meco_function verdict "PASS|PARTIAL|OPEN" "$out/signoff_top_meco_function.txt" signoff/top_meco.toml --only lock,design,bench -j "$threads" --out "$out/signoff_top_meco_function"
+
 # own checks
 step loop_latency python3 tests/loop_latency/loop_latency.py
 step reset_xcheck python3 tests/reset_xcheck/run.py

@@ -552,8 +552,8 @@ In ``dde_matched_filter`` the test is the last term of ``peak``, which
 compares ``left_score`` with ``test_threshold`` as two signed 16-bit values,
 ``>`` in the earlier builds and ``>=`` in this one.
 
-The table below gives the outcome at the limits of the score range and
-where the two builds part.
+The table below gives the outcome where the builds differ and at the limits
+of the score range.
 
 .. table:: Threshold cases
 
@@ -595,8 +595,8 @@ two builds apart.
 -----------------
 
 The reference model and the testbench of the metal-only build follow
-section 12.1, and the runs of section 11.3 stay. The runs must add the
-cases below, each with a score exactly equal to ``THRESHOLD``.
+section 12.1, and the cases of section 11.3 stay. The runs must add the
+cases below, in which scores equal ``THRESHOLD`` exactly.
 
 * single pixels in reporting columns 0 and 1 of lane 0 and 30 and 31 of lane
   3, in rows 0 and 31, and in the corners (0, 0) of lane 0 and (31, 31) of
@@ -608,8 +608,8 @@ cases below, each with a score exactly equal to ``THRESHOLD``.
   in the reporting edge columns and rows
 * ``THRESHOLD`` at -32768, with pixel (0, 0) of lane 0 and its later
   neighbours at -32768
-* scores one below ``THRESHOLD``, which must not report, and one above, which
-  must
+* beside them, scores one below ``THRESHOLD``, which must not report, and
+  one above, which must
 
 Each stack of these cases must change at least one checked word against the
 late change's build, so that the runs cannot pass on that lane.

@@ -260,4 +260,5 @@ paths-excerpts:
 	python3 scripts/paths_excerpt.py --run "$$TOP_ECO_RUN" $(SIGNOFF_RUNS)/top_eco runs/top_eco_paths.txt
 
 include flow/eco.mk
+include flow/meco.mk
 include flow/handoff.mk

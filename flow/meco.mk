@@ -1,5 +1,5 @@
 # ============================================================================
-# meco.mk : metal-only change, patched copy and lane synthesis
+# meco.mk : metal-only change, patched copy and lane
 # ============================================================================
 
 MECO         ?= build/meco
@@ -8,7 +8,7 @@ MECO_LANE    := $(MECO)/flow/lane
 MECO_BASE    := eco/rtl.patch eco/model.patch eco/tb.patch
 MECO_PATCHES ?= $(wildcard meco/rtl.patch meco/model.patch meco/tb.patch)
 
-.PHONY: meco-src meco-synth
+.PHONY: meco-src meco-synth meco-lane
 
 # ----------------------------------------------------------------------------
 # Patched copy
@@ -18,9 +18,9 @@ MECO_PATCHES ?= $(wildcard meco/rtl.patch meco/model.patch meco/tb.patch)
 # the metal-only change's. The copy is made again only when a tracked file
 # or a patch changes. A patch that does not apply exactly stops the build.
 $(MECO)/src.key: FORCE
-	@mkdir -p $(@D)
-	@{ git ls-files -z | xargs -0 sha256sum; sha256sum /dev/null $(MECO_BASE) $(MECO_PATCHES); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	+@mkdir -p $(@D)
+	+@{ git ls-files -z | xargs -0 sha256sum; sha256sum /dev/null $(MECO_BASE) $(MECO_PATCHES); } > $@.new
+	+@bash flow/lib/key.sh $@ '$(MECO)/src.done' ''
 
 $(MECO)/src.done: $(MECO)/src.key
 	rm -rf $(MECO_SRC)
@@ -41,18 +41,64 @@ meco-src: $(MECO)/src.done
 # Patched synthesis
 # ----------------------------------------------------------------------------
 
-# The frozen flow's synthesis, reading the copy's RTL. The layout stage of
-# the change starts from the late change's routed lane and writes the rest
-# of this folder.
+# The frozen flow's synthesis, reading the copy's RTL. Equivalence compares
+# the changed lane with it.
 $(MECO_LANE)/1_synth.key: $(MECO)/src.done flow/lib/synth.tcl flow/lib/kit.tcl flow/lib/section.awk \
         flow/cells/dde_clock_gate.v flow/lane/setup.tcl FORCE
-	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE $(MECO)/src.done flow/lane/setup.tcl,$^) $(MECO_SRC)/rtl/*.v $(MECO_SRC)/rtl/*.vh; \
+	+@mkdir -p $(@D)
+	+@{ sha256sum $(filter-out FORCE $(MECO)/src.done flow/lane/setup.tcl,$^) $(MECO_SRC)/rtl/*.v $(MECO_SRC)/rtl/*.vh; \
 	   awk -v want='Synthesis' -f flow/lib/section.awk flow/lane/setup.tcl; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	+@bash flow/lib/key.sh $@ '$(MECO_LANE)/1_synth.v' '$(MECO)/src.done'
 
 $(MECO_LANE)/1_synth.v: RTL_DIR = $(MECO_SRC)/rtl
 $(MECO_LANE)/1_synth.v: $(MECO_LANE)/1_synth.key
 	$(call run,lane,1_synth,$(YOSYS) -c flow/lib/synth.tcl)
 
 meco-synth: $(MECO_LANE)/1_synth.v
+
+# ----------------------------------------------------------------------------
+# Metal-only change on the routed late-change lane
+# ----------------------------------------------------------------------------
+
+MECO_START  ?= $(ECO_LANE)
+MECO_VIEWS   = $(MECO_LANE)/dde_lane.lef $(MECO_LANE)/dde_lane_slow.lib \
+               $(MECO_LANE)/dde_lane_typical.lib $(MECO_LANE)/dde_lane_fast.lib
+
+# The base is read, never made, as the ECO reads the frozen lane. Its hash
+# is in the key. The stage writes the database that the final stage reads.
+$(MECO_LANE)/meco.key: $(LIB_TCL) flow/lane/meco.tcl flow/lib/eco_route.tcl flow/lane/setup.tcl FORCE
+	+@mkdir -p $(@D)
+	+@{ sha256sum $(filter-out FORCE flow/lane/setup.tcl,$^) $(MECO_START)/6_final.odb; \
+	   $(foreach section,Blocks Floorplan Clock Route,awk -v want='$(section)' -f flow/lib/section.awk flow/lane/setup.tcl;) } > $@.new
+	+@bash flow/lib/key.sh $@ '$(MECO_LANE)/5_3_eco.odb' '$(MECO_START)/6_final.odb'
+
+$(MECO_LANE)/5_3_eco.odb: $(MECO_LANE)/meco.key
+	$(call run,lane,5_meco,MECO_BASE_DB=$(MECO_START)/6_final.odb $(OPENROAD) flow/lane/meco.tcl)
+
+$(MECO_LANE)/6_final.key: $(MECO_LANE)/5_3_eco.odb $(LIB_TCL) flow/lib/final.tcl \
+        constraints/lane_func.sdc constraints/lane_shift.sdc flow/lane/setup.tcl FORCE
+	$(call key,flow/lane/setup.tcl,Blocks Route,$(MECO_LANE)/6_final.odb)
+
+$(MECO_LANE)/6_final.odb: $(MECO_LANE)/6_final.key
+	$(call run,lane,6_final,$(OPENROAD) flow/lib/final.tcl)
+
+$(MECO_LANE)/6_final.v $(MECO_LANE)/6_final_pg.v $(MECO_LANE)/6_final.spef $(MECO_LANE)/6_final.def: \
+        $(MECO_LANE)/6_final.odb ;
+
+$(MECO_LANE)/6_gds.key: $(MECO_LANE)/6_final.def flow/lib/gds.sh FORCE
+	$(call key,,,$(MECO_LANE)/6_final.gds)
+
+$(MECO_LANE)/6_final.gds: $(MECO_LANE)/6_gds.key
+	$(call run,lane,6_gds,bash flow/lib/gds.sh)
+
+# One timing view per session, as for the frozen lane
+$(MECO_LANE)/abstract.key: $(MECO_LANE)/6_final.odb $(LIB_TCL) flow/lib/abstract.tcl \
+        constraints/lane_func.sdc FORCE
+	$(call key,flow/lane/setup.tcl,Blocks Abstract,$(MECO_VIEWS))
+
+$(MECO_LANE)/dde_lane_%.lib: $(MECO_LANE)/abstract.key
+	$(call run,lane,abstract_$*,CORNERS=$* $(OPENROAD) flow/lib/abstract.tcl)
+
+$(MECO_LANE)/dde_lane.lef: $(MECO_LANE)/dde_lane_slow.lib
+
+meco-lane: $(MECO_LANE)/6_final.gds $(MECO_VIEWS)

@@ -43,6 +43,7 @@ KEYWORDS   = {"module", "input", "output", "inout", "wire", "reg", "assign"}
 PASS_CELL  = re.compile(r"^(BUF|HB\d)\w*_ASAP7_75t_\w+$")
 INV_CELL   = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
 SCAN_FLOP  = re.compile(r"^SDFH\w*_ASAP7_75t_\w+$")
+SPARE      = re.compile(r"^\\?spare_")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)\w*_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_\w+$")
 RESET_SYNC = re.compile(r"reset_sync\.stage\d")
@@ -293,14 +294,15 @@ def plan_chains(lane, top, lane_chains, top_chains):
 
 
 # Every scan flop of a level must sit in one of its listed chains, and only
-# the reset synchronizers may stay out of them.
+# the reset synchronizers and the spare flops may stay out of them.
 def census(netlist, chains):
-    scan = netlist.count(SCAN_FLOP)
+    spares = [name for name in netlist.instances_matching(SCAN_FLOP) if SPARE.match(name)]
+    scan = netlist.count(SCAN_FLOP) - len(spares)
     listed = sum(chain["flops"] for chain in chains.values())
     plain_flops = list(netlist.instances_matching(PLAIN_FLOP))
     strays = [name for name in plain_flops if not RESET_SYNC.search(name)]
-    line = "%s scan flops %d, listed in chains %d, reset synchronizer flops %d, clock gates %d" % (
-        netlist.name, scan, listed, len(plain_flops) - len(strays), netlist.count(CLOCK_GATE))
+    line = "%s scan flops %d, listed in chains %d, reset synchronizer flops %d, spare flops %d, clock gates %d" % (
+        netlist.name, scan, listed, len(plain_flops) - len(strays), len(spares), netlist.count(CLOCK_GATE))
     if scan != listed:
         raise CheckError(line)
     if strays:

@@ -337,7 +337,11 @@ on M5. The six clock gates are sinks of the root tree, each with a tree of
 its own below. The five SRAMs are taken off the clock net before the tree
 is built and each is then connected to the ungated leaf net whose buffer
 lies nearest its clock pin, so the SRAMs are clocked with the registers
-around them and not on a separate macro tree.
+around them and not on a separate macro tree. From run L10 the tree's upper
+nets carry no non-default rule. A new router session on the routed lane
+held the tapered pin segments of such nets to the rule's double spacing
+(29 violations on L9 with no change made), so every ECO had to route those
+clock nets again.
 
 The top's clock enters at the southwest corner. Its trunk is built by the
 flow, not by the tree builder: a BUFx16f at the spine's west end, reached
@@ -355,7 +359,68 @@ clock nets together.
 
 The ``pclk`` tree is a plain tree from its port on the east edge.
 
-12 Routing and ECO
+12 Spare cells
+==============
+
+Both levels carry spare cells, so that a later logic fix can be made by
+changing wires alone. The place stage adds them after global placement and
+before the clock tree (flow/lib/spares.tcl). They lie in clusters on a
+regular grid over the rows, and each cluster holds a tie cell and the kit of
+cells that a small logic fix needs. The table below gives one cluster.
+
+.. table:: Spare cluster
+
+   ===========================  =====  ================================
+   Cell                         Count  Use
+   ===========================  =====  ================================
+   ``NAND2x1``                  3      gates, inversions
+   ``NOR2x1``                   3      gates, inversions
+   ``INVx1``                    4      polarity
+   ``AOI21x1``, ``OAI21x1``     2, 2   AND-OR and OR-AND terms
+   ``XOR2x2``, ``XNOR2x2``      1, 1   compares, parity
+   ``BUFx2``, ``BUFx4``         1, 1   repeaters
+   ``SDFHx1`` (LVT)             2      state
+   ``TIELOx1`` (LVT)            1      ties every input of the cluster
+   ===========================  =====  ================================
+
+Logic cells are RVT. Every input of a cluster is tied to its ``TIELOx1``
+and every output is left open. A cluster spans about 4.5 um in two rows
+around its grid point. A point whose cluster would fall inside a macro's
+2.16 um keep-out moves by up to a quarter of the pitch to the nearest
+clear spot, or is left out.
+
+The spare flip-flops hang on the clock tree: their clock pins are on the
+``clk`` net when the tree is built, so the tree builder balances them as
+leaves, and a fix can use one without a change to the tree. Their SE, SI
+and D are tied low. They stay off the scan chains and out of the chain
+checks, so a fix that adds state loses scan on that flip-flop unless it
+also stitches it into a chain. Clocking them costs about 1.3% more sinks on
+the lane's tree and their clock-pin power, against tying their clocks off,
+which would leave each fix to run a clock wire from the nearest leaf and
+change that leaf's load.
+
+Every spare instance and net is named ``spare_*``. The logic cells and tie
+nets are held by dont_touch once ``global_connect`` has given them their
+supplies, and the flip-flops once the tree is built, so repair, hold
+fixing, the late change's ECO and filler insertion leave them where they
+are. The late change's dead-logic sweep skips them by name.
+
+.. table:: Spare grids
+
+   =====  =============  ========  ========  ===========  ==========  =====
+   Level  Pitch (um)     Band      Clusters  Cells        Area (um2)  Reach
+   =====  =============  ========  ========  ===========  ==========  =====
+   lane   16.0 x 16.0    core      54        1,134        131.5       15.1
+   top    28.0 x 24.3    spine     TOPCL     TOPCELLS     TOPAREA     \-
+   =====  =============  ========  ========  ===========  ==========  =====
+
+Area counts the tie cells. In the lane it is 2.03% of the other standard
+cells and adds 0.71 points of utilization at placement. Reach is the
+largest distance in um from a logic cell to the nearest cluster's tie cell.
+The figures come from the place stage of runs L10 and T12
+(build/flow/LEVEL/spares.txt).
+
+13 Routing and ECO
 ==================
 
 The lane routes on M2 to M6 and the top on M2 to M7, with pins on M1 and
@@ -374,7 +439,7 @@ failing hold path goes from LVT to RVT, and the driver of a net with a
 slew violation goes one flavour faster. Buffer insertion with incremental
 routing was tried first and crashed the detailed router.
 
-13 Runs
+14 Runs
 =======
 
 The routed runs, L5 for the lane and T7 for the top, are recorded with

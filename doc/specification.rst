@@ -330,6 +330,10 @@ synchronizer's first stage. The lane has two chains on ``scan_in[1:0]`` and
 ``scan_out[2i+1:2i]`` for lane i. The top's own chains are chain 8 (``clk``)
 and chain 9 (``pclk``). Shift runs both clocks at 10 ns.
 
+From release 1.1 both levels also carry spare scan flip-flops, which hold no
+state of the function. They are clocked by ``clk`` with SE, SI and D tied
+low and are on no chain (floorplan, section 12).
+
 10 Verification
 ===============
 

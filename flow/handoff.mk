@@ -1,15 +1,16 @@
 # ============================================================================
-# handoff.mk : hand-off views of both levels, frozen and after the ECO
+# handoff.mk : hand-off views of both levels, frozen and after changes
 # ============================================================================
 
-HANDOFF          ?= build/handoff
-HANDOFF_ECO_LANE ?= $(ECO_LANE)
-CONSTRAINTS      ?= constraints
-HANDOFF_CORNERS  := slow typical fast
-HANDOFF_MODES    := func shift
-STA              := sta -no_init -no_splash -exit -threads $(THREADS)
+HANDOFF           ?= build/handoff
+HANDOFF_ECO_LANE  ?= $(ECO_LANE)
+HANDOFF_MECO_LANE ?= $(MECO_LANE)
+CONSTRAINTS       ?= constraints
+HANDOFF_CORNERS   := slow typical fast
+HANDOFF_MODES     := func shift
+STA               := sta -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: handoff handoff-eco handoff-check-selftest
+.PHONY: handoff handoff-eco handoff-meco handoff-check-selftest
 
 # Stem of a per-mode, per-corner target such as func_slow
 handoff_mode   = $(word 1,$(subst _, ,$*))
@@ -207,27 +208,43 @@ $(eval $(call handoff_lane,$(HANDOFF)/eco/lane,$(HANDOFF_ECO_LANE)))
 $(eval $(call handoff_top,$(HANDOFF)/eco/top,$(HANDOFF)/eco/lane))
 
 # flow/lib/gds.sh reads the lane from build/flow/lane under the folder it
-# runs in, so it runs in a folder of its own where that is the ECO lane.
+# runs in, so it runs in a folder of its own where that is the changed lane.
 # KLayout finds the LEFs from the DEF's real folder, so the DEF is copied,
 # not linked. A macro missing from the LEFs is streamed as an empty box at
-# the wrong origin without an error, so the log is read for it.
-$(HANDOFF)/eco/top/keys/dde_top.gds.key: $(FLOW)/top/6_final.def $(HANDOFF_ECO_LANE)/6_final.gds \
-        $(HANDOFF_ECO_LANE)/dde_lane.lef flow/lib/gds.sh FORCE
-	$(call key,,,$(HANDOFF)/eco/top/dde_top.gds)
+# the wrong origin without an error, so the log is read for it. $(1) top's
+# hand-off folder, $(2) build folder of the changed lane
+define handoff_top_gds
+$(1)/keys/dde_top.gds.key: $(FLOW)/top/6_final.def $(2)/6_final.gds \
+        $(2)/dde_lane.lef flow/lib/gds.sh FORCE
+	$$(call key,,,$(1)/dde_top.gds)
 
-$(HANDOFF)/eco/top/dde_top.gds: $(HANDOFF)/eco/top/keys/dde_top.gds.key
-	@echo "handoff: $@"
-	@rm -rf $(@D)/gds
-	@mkdir -p $(@D)/gds/build/flow $(@D)/logs
-	@ln -s $(abspath $(HANDOFF_ECO_LANE)) $(@D)/gds/build/flow/lane
-	@cp $(FLOW)/top/6_final.def $(@D)/gds/6_final.def
-	@cd $(@D)/gds && LEVEL=top OUT_DIR=. bash $(CURDIR)/flow/lib/gds.sh > ../logs/handoff_gds.log 2>&1 || \
+$(1)/dde_top.gds: $(1)/keys/dde_top.gds.key
+	@echo "handoff: $$@"
+	@rm -rf $$(@D)/gds
+	@mkdir -p $$(@D)/gds/build/flow $$(@D)/logs
+	@ln -s $$(abspath $(2)) $$(@D)/gds/build/flow/lane
+	@cp $(FLOW)/top/6_final.def $$(@D)/gds/6_final.def
+	@cd $$(@D)/gds && LEVEL=top OUT_DIR=. bash $(CURDIR)/flow/lib/gds.sh > ../logs/handoff_gds.log 2>&1 || \
 	    { tail -30 ../logs/handoff_gds.log; exit 1; }
-	@if grep -i 'not found in LEF' $(@D)/logs/handoff_gds.log; then exit 1; fi
-	@mv $(@D)/gds/6_final.gds $@
-	@rm -rf $(@D)/gds
+	@if grep -i 'not found in LEF' $$(@D)/logs/handoff_gds.log; then exit 1; fi
+	@mv $$(@D)/gds/6_final.gds $$@
+	@rm -rf $$(@D)/gds
+endef
+
+$(eval $(call handoff_top_gds,$(HANDOFF)/eco/top,$(HANDOFF_ECO_LANE)))
 
 handoff-eco: $(HANDOFF)/eco/lane/manifest.csv $(HANDOFF)/eco/top/manifest.csv
+
+# ----------------------------------------------------------------------------
+# Metal-only change
+# ----------------------------------------------------------------------------
+
+# As for the ECO: the frozen top on the changed lane's views and layout
+$(eval $(call handoff_lane,$(HANDOFF)/meco/lane,$(HANDOFF_MECO_LANE)))
+$(eval $(call handoff_top,$(HANDOFF)/meco/top,$(HANDOFF)/meco/lane))
+$(eval $(call handoff_top_gds,$(HANDOFF)/meco/top,$(HANDOFF_MECO_LANE)))
+
+handoff-meco: $(HANDOFF)/meco/lane/manifest.csv $(HANDOFF)/meco/top/manifest.csv
 
 # ----------------------------------------------------------------------------
 # Self-test of the checks

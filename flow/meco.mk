@@ -101,4 +101,4 @@ $(MECO_LANE)/dde_lane_%.lib: $(MECO_LANE)/abstract.key
 
 $(MECO_LANE)/dde_lane.lef: $(MECO_LANE)/dde_lane_slow.lib
 
-meco-lane: $(MECO_LANE)/6_final.gds $(MECO_VIEWS)
+meco-lane: $(MECO_LANE)/1_synth.v $(MECO_LANE)/6_final.gds $(MECO_VIEWS)

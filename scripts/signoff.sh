@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# signoff.sh : both levels and the late change to GDS, sign-off runs, own
+# signoff.sh : both levels and the changes to GDS, sign-off runs, own
 #              checks and hand-off views
 # ============================================================================
 set -uo pipefail
@@ -71,8 +71,22 @@ top_signoff=$!
 step eco_lane wait "$eco_lane"
 step eco_top_gds make build/handoff/eco/top/dde_top.gds THREADS="$side_threads"
 
+# The metal-only change on the late change's routed lane, beside the late
+# change's sign-off
+make meco-lane THREADS="$side_threads" >"$out/meco_lane_run.log" 2>&1 &
+meco_lane=$!
+
 step signoff_lane_eco verdict "$accepted" "$out/signoff_lane_eco.txt" signoff/lane_eco.toml -j "$side_threads" "${options[@]}"
 step signoff_top_eco verdict "$accepted" "$out/signoff_top_eco.txt" signoff/top_eco.toml -j "$top_threads" "${options[@]}"
+
+# ----------------------------------------------------------------------------
+# Metal-only change: the frozen top streamed with the changed lane
+# ----------------------------------------------------------------------------
+
+step meco_lane wait "$meco_lane"
+step meco_top_gds make build/handoff/meco/top/dde_top.gds THREADS="$side_threads"
+step signoff_lane_meco verdict "$accepted" "$out/signoff_lane_meco.txt" signoff/lane_meco.toml -j "$side_threads" "${options[@]}"
+step signoff_top_meco verdict "$accepted" "$out/signoff_top_meco.txt" signoff/top_meco.toml -j "$top_threads" "${options[@]}"
 step signoff_top wait "$top_signoff"
 
 # ----------------------------------------------------------------------------
@@ -82,9 +96,13 @@ step signoff_top wait "$top_signoff"
 step flat_timing bash scripts/flat_timing.sh
 step flat_timing_eco bash scripts/flat_timing.sh --lane build/signoff/lane_eco --top build/signoff/top_eco \
     --reports build/flat_eco
+step flat_timing_meco bash scripts/flat_timing.sh --lane build/signoff/lane_meco --top build/signoff/top_meco \
+    --reports build/flat_meco
 step scan_shift python3 scripts/scan_shift/run.py
 step scan_shift_eco python3 scripts/scan_shift/run.py --lane build/eco/flow/lane/6_final.v \
     --lane-chains build/eco/flow/lane/scan_chains.txt --out build/scan_shift_eco
+step scan_shift_meco python3 scripts/scan_shift/run.py --lane build/meco/flow/lane/6_final.v \
+    --lane-chains build/eco/flow/lane/scan_chains.txt --out build/scan_shift_meco
 step eco_share_selftest make eco-share-selftest THREADS="$threads"
 step layout_lane bash scripts/layout_figures.sh lane build/flow/lane/6_final.odb build/flow/lane/3_place.odb
 step layout_top bash scripts/layout_figures.sh top build/flow/top/6_final.odb build/flow/lane/dde_lane.lef
@@ -102,6 +120,7 @@ step layout_selftest bash scripts/layout_figures_selftest.sh build/flow/lane/6_f
 
 step handoff make handoff THREADS="$threads"
 step handoff_eco make handoff-eco THREADS="$threads"
+step handoff_meco make handoff-meco THREADS="$threads"
 step handoff_selftest make handoff-check-selftest THREADS="$threads"
 
 summary signoff

@@ -201,3 +201,62 @@ settles it. Runs named here are those of the ECO testbench.
                                                                     next stack's reference.                          fails ``saturated`` and every
                                                                                                                      ``replace_`` run
    ====  ========  ===============================================  ===============================================  ==================================
+
+5 Review of the metal-only change
+=================================
+
+The specification of the metal-only change (specification, section 12) was
+read against sections 3.6, 3.7 and 11, the interface specification, the
+patched filter and reference model and the late change's patches. The
+metal-only testbench passed all twelve runs at the top, with a figure of
+1,024 cycles per tile. Four more cases were written for the review, run on
+the patched RTL and on the same RTL with the strict test, and not kept:
+
+* five back-to-back 1-frame stacks at thresholds of 32767, 32766, 32767,
+  -32768 and 32767, each written during the stack before, with scores at
+  the threshold at (0, 0) and (31, 31) and one below it in row 31
+* ``THRESHOLD`` left at its reset value, with clamped scores at edges and
+  corners
+* a replaced pixel of a 2-frame stack that scores exactly ``THRESHOLD``
+* the plateau of M1
+
+All four match the model on the patched RTL and fail on the strict one. The
+table gives the faults found.
+
+.. table:: Findings on the metal-only change
+
+   ====  ========  ===============================================  ===============================================  ==================================
+   Item  Severity  Failing case                                     Fix                                              Covered by
+   ====  ========  ===============================================  ===============================================  ==================================
+   M1    medium    A plateau whose upper edge has a gap reports     Sections 12.1 and 3.7 should say that a plateau  Not in the metal-only runs. The
+                   more than one pixel. With scores of 32767 at     reports each pixel that has no earlier           review's case passes on the
+                   (5, 10), (6, 11) and (7, 10) of lane 1 and       neighbour on it, the first in raster order       patched RTL with both candidates.
+                   ``THRESHOLD`` at 32767, pixel (7, 10) has no     among them, so that a row, column, diagonal,
+                   earlier neighbour on the plateau, and the RTL    anti-diagonal or square reports one. The patch
+                   and model report (5, 10) and (7, 10). Section    to the case generator should add such a
+                   12.1 says the first pixel and no other, and      plateau to stack 3 of ``threshold_equal``, and
+                   section 3.7 one peak. At 32766 the earlier       section 12.3 should list it.
+                   builds report both as well.
+   M2    low       Section 12 says that sections 3.7 and 11 hold    Section 12 should say that section 11 holds for  ``threshold_equal`` stacks 0 and 1
+                   for the frozen and late-change builds, and       the metal-only build too, and that section 1's   and every ``replace_`` run
+                   section 11 applies to the late change's build    "above the threshold" and section 3.7 hold for
+                   only, so the replacement in the metal-only       the frozen and late-change builds only.
+                   build rests on "differs in the threshold test
+                   alone". It does replace: in a 2-frame stack
+                   with ``THRESHOLD`` at 316, the peak at lane 1
+                   (11, 25) scores 316 only through the
+                   replacement. Section 1 still says peaks above
+                   the threshold.
+   M3    low       Section 12.2 says that the interface holds as    The interface should cite section 3.6 of the     reading only
+                   written, but its candidate word takes the score  specification for the score field.
+                   field from section 5 of the specification,
+                   which is the top's unit table. The score is
+                   defined in section 3.6.
+   ====  ========  ===============================================  ===============================================  ==================================
+
+No other fault was found. Scores at ``THRESHOLD`` in edge columns, rows 0
+and 31 and both corners, one below and one above, plateaus of two and four
+pixels, 32767 at the reset value, -32768 at pixel (0, 0) of lane 0, the
+candidate word's score field, trailers, ``DROPPED``, the queue under
+``queue_full`` and the threshold snapshot at back-to-back stacks all came
+out as section 12 gives them.

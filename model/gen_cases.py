@@ -23,6 +23,8 @@ DETECT_THRESHOLD = 150
 
 STACK1_COUNT = 136
 LONG_RESET = 300
+SAME_START = 64
+SAME_WORDS = 64
 
 
 # ----------------------------------------------------------------------------
@@ -373,7 +375,8 @@ def case_queue_full():
 
 def case_ff_load():
     case = Case("ff_load", 107, "per-lane tables by lane mask, reload of lane 2 during a stack")
-    case.start(random_table(case.rng), 8)
+    table = random_table(case.rng)
+    case.start(table, 8)
     for lane in range(model.LANES):
         patch = random_table(case.rng, gain=(0x1C0, 0x1E0) if lane % 2 else (0x220, 0x240))
         start = 40 * lane + 16
@@ -392,13 +395,23 @@ def case_ff_load():
     reload = random_table(case.rng, gain=(0x1C0, 0x1D0))
     case.load_table(reload[96:108], 0b0100, 96, reload_line)
     case.stack(scenes[2], 8)
+
+    # Lane 0 words rewritten with their own content while frames stream in.
+    # The table is unchanged, so the stack stays exact, and every write must
+    # keep to its own slot without costing a frame read. Gaps in tap_valid
+    # move the writes against the pixel words, because pclk is exactly
+    # eight clk cycles here.
+    same_line = case.line + 600
+    case.load_table(table[SAME_START:SAME_START + SAME_WORDS], 0b0001, SAME_START, same_line)
     for scene in scenes[3:]:
-        case.stack(scene, 8)
+        case.stack(scene, 8, gap=0.02)
     case.finish([model.STACKS, model.DROPPED, model.SYNC_ERRORS, model.STATUS] + SATURATED)
 
     patch_lines = [index for index, event in enumerate(case.events) if event[0] == 1 and event[1] == 0
                    and event[2] == model.FF_ADDR and event[3] >> 8 != 0xF]
     reload_index = next(index for index, event in enumerate(case.events) if event[1] == reload_line)
+    if case.records[-1]["free"]:
+        raise model.ModelError("ff_load: the rewrite of lane 0 with its own content frees its stack")
     for cut in (patch_lines[0], reload_index):
         events = [tuple(e) for index, e in enumerate(case.events) if not (cut <= index < cut + 25)]
         events = [e for e in events if e[0] != 2]

@@ -24,6 +24,7 @@ COUNT_MAX = 0xFFFF
 TRAILER_COUNT_MAX = 1023
 
 FREE_STACK = 0xFFFFFFFFFFFFFFFF
+LOST_STACK = 0xFFFFFFFFFFFFFFFE
 LINE_AFTER_DRAIN = 0xFFFFF
 
 # Event timing bounds, in core cycles. An APB access is taken to finish
@@ -336,6 +337,8 @@ def decode_word(word):
         return {"kind": "trailer", "last": (word >> 54) & 0xFF, "first": (word >> 46) & 0xFF,
                 "written": (word >> 36) & 0x3FF, "dropped": (word >> 26) & 0x3FF,
                 "frames": (word >> 21) & 0x1F}
+    if word == LOST_STACK:
+        return {"kind": "lost"}
     return {"kind": "free" if word == FREE_STACK else "unknown"}
 
 # ----------------------------------------------------------------------------
@@ -664,10 +667,14 @@ class Engine:
             elif kind == 2:
                 reads.append(self.read(address))
             elif kind in (3, 5):
+                # A core reset marked with address 1 may meet the output of
+                # stacks that ended shortly before it, which are then lost.
                 for record in self.stacks:
                     if 0 <= line - record["end"] < DRAIN_CYCLES:
-                        raise ModelError("core reset at line %d within %d cycles of stack %d end"
-                                         % (line, DRAIN_CYCLES, record["ident"]))
+                        if kind != 3 or address != 1:
+                            raise ModelError("core reset at line %d within %d cycles of stack %d end"
+                                             % (line, DRAIN_CYCLES, record["ident"]))
+                        record["lost"] = True
                 self.core_reset()
                 reset_until = line + (data & 0xFFFF)
 
@@ -693,7 +700,9 @@ class Engine:
 
         expected = []
         for record in self.stacks:
-            if record["free"]:
+            if record.get("lost"):
+                expected.append(LOST_STACK)
+            elif record["free"]:
                 expected.append(FREE_STACK)
             else:
                 expected.extend(record["words"])

@@ -24,6 +24,7 @@ DETECT_THRESHOLD = 150
 STACK1_COUNT = 136
 LONG_RESET = 300
 SAME_START = 64
+FILTER_ROW_RESET = 1097
 SAME_WORDS = 64
 
 
@@ -159,8 +160,8 @@ class Case:
     def refused_read(self, address, line):
         self.events.append([model.REFUSED_READ, line, address, 0])
 
-    def core_reset(self, cycles, line=None):
-        self.events.append([3, self.line if line is None else line, 0, cycles])
+    def core_reset(self, cycles, line=None, lose=False):
+        self.events.append([3, self.line if line is None else line, 1 if lose else 0, cycles])
 
     def apb_reset(self, cycles, line=None):
         self.events.append([4, self.line if line is None else line, 0, cycles])
@@ -234,7 +235,7 @@ class Case:
             if event[0] == 2:
                 event[3] = next(values)
         for record in self.records:
-            if record["free"] or not exact:
+            if record["free"] or record.get("lost") or not exact:
                 continue
             for lane in range(model.LANES):
                 occupancy = model.lane_fifo_peak([32 * row + column for column, row, _, _ in record["peaks"][lane]])
@@ -445,10 +446,24 @@ def case_rst_core():
     case.stack(Scene(case.rng), 16)
     case.stack(Scene(case.rng), 2)
     case.stack(Scene(case.rng), 2)
+
+    # Reset in the last row of a filter pass. That stack is lost, and the
+    # stack after the reset must come out whole.
+    case.idle(1000)
+    case.write(model.FRAMES, 0, case.line - 500)
+    case.stack(Scene(case.rng), 1)
+    case.core_reset(8, case.line - 1 + FILTER_ROW_RESET, lose=True)
+    case.idle(FILTER_ROW_RESET + 8)
+    case.configure(1, line=case.line)
+    case.idle(1400)
+    case.stack(Scene(case.rng), 1)
     case.finish(STANDARD_READS + [model.CTRL, model.FRAMES])
     idents = [model.decode_word(word)["last"] for word in case.expected if word >> 62 == 2]
-    if idents != [0, 0, 1]:
+    if idents != [0, 0, 1, 0]:
         raise model.ModelError("rst_core: stack identifiers %s" % idents)
+    if sum(1 for record in case.records if record.get("lost")) != 1:
+        raise model.ModelError("rst_core: the reset in the filter pass loses %d stacks"
+                               % sum(1 for record in case.records if record.get("lost")))
     before = next(event for event in case.events if event[0] == 2 and event[1] == long_line - 400)
     if before[3] == 0:
         raise model.ModelError("rst_core: the read before the long reset returns 0")

@@ -17,6 +17,7 @@ module dde_tb;
     localparam int          LINE_AFTER     = 'hFFFFF;
     localparam int          LAST_REGISTER  = 'h048;
     localparam logic [63:0] FREE_STACK     = 64'hFFFF_FFFF_FFFF_FFFF;
+    localparam logic [63:0] LOST_STACK     = 64'hFFFF_FFFF_FFFF_FFFE;
     localparam int          COUNT_MAX      = 1023;
     localparam logic [3:0]  REFUSED_READ   = 4'd7;
 
@@ -149,6 +150,7 @@ module dde_tb;
     int          stack_start    [STACK_DEPTH];
     int          stack_end      [STACK_DEPTH];
     bit          stack_free     [STACK_DEPTH];
+    bit          stack_lost     [STACK_DEPTH];
     bit          stack_bad      [STACK_DEPTH];
     bit          stack_merged   [STACK_DEPTH];
     int          stack_received [STACK_DEPTH];
@@ -300,12 +302,13 @@ module dde_tb;
             word = expected[expected_count][63:0];
             if ($isunknown(word))
                 fatal($sformatf("expect.hex line %0d cannot be read", expected_count + 1));
-            if (word == FREE_STACK) begin
+            if (word == FREE_STACK || word == LOST_STACK) begin
                 if (expected_count != start)
                     fatal($sformatf("expect.hex line %0d: free stack inside a stack", expected_count + 1));
                 if (drops_mode)
                     fatal("a free stack cannot be checked with +drops");
                 add_stack(expected_count, expected_count, 1'b1);
+                stack_lost[stack_count - 1] = (word == LOST_STACK);
                 start = expected_count + 1;
             end else if (word[63:62] == 2'b10) begin
                 add_stack(start, expected_count, 1'b0);
@@ -332,6 +335,7 @@ module dde_tb;
         stack_start[stack_count]    = first;
         stack_end[stack_count]      = last;
         stack_free[stack_count]     = free;
+        stack_lost[stack_count]     = 1'b0;
         stack_bad[stack_count]      = 1'b0;
         stack_merged[stack_count]   = 1'b0;
         stack_received[stack_count] = 0;
@@ -381,6 +385,18 @@ module dde_tb;
         end
         next_ident = (word[61:54] + 1) % 256;
         current    = last + 1;
+        open_stack(current);
+    endtask
+
+    // A lost stack met a core reset before its words could leave. Its
+    // candidates and trailer are checked as a free stack's, and a core reset
+    // closes it if its trailer has not come.
+    task automatic close_lost_stack;
+        if (current >= stack_count || !stack_lost[current])
+            return;
+        note($sformatf("stack %0d lost to a core reset after %0d candidates", next_ident,
+                       stack_received[current]));
+        current++;
         open_stack(current);
     endtask
 
@@ -704,6 +720,7 @@ module dde_tb;
             rst_n              = 1'b0;
             core_resets++;
             core_reset_between = 1'b1;
+            close_lost_stack();
             next_ident         = 0;
             repeat (length) @(posedge clk);
             #(clk_skew);

@@ -1,6 +1,6 @@
 --- a/tb/dde_tb.sv
 +++ b/tb/dde_tb.sv
-@@ -89,6 +89,7 @@
+@@ -90,6 +90,7 @@
      // ========================================================================
  
      string       case_name;
@@ -8,7 +8,7 @@
      bit          drops_mode     = 1'b0;
      bit          figure_run     = 1'b0;
      real         clk_ns         = 1.25;
-@@ -219,7 +220,8 @@
+@@ -221,7 +222,8 @@
              if (!$value$plusargs("test=%s", case_name))
                  fatal("no +case=NAME given");
          drops_mode = $test$plusargs("drops");
@@ -18,7 +18,7 @@
          given = $value$plusargs("period_ns=%f", clk_ns);
          given = $value$plusargs("pclk_ns=%f", pclk_ns);
          given = $value$plusargs("pclk_phase_ns=%f", pclk_phase_ns);
-@@ -249,7 +251,7 @@
+@@ -251,7 +253,7 @@
          logic [3:0]  kind;
          logic [19:0] line;
  

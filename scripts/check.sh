@@ -25,6 +25,7 @@ step signoff_top_eco_function verdict "PASS|PARTIAL|OPEN" "$out/signoff_top_eco_
 # own checks
 step loop_latency python3 tests/loop_latency/loop_latency.py
 step reset_xcheck python3 tests/reset_xcheck/run.py
+step equivalence python3 tests/equivalence/run.py --jobs "$threads"
 
 # lane flow through global placement, and early checks
 step lane_gpl make lane-gpl THREADS="$threads"

@@ -102,10 +102,12 @@ the second, and W13 to W15 from the fourth (L9, T11 and the late change).
    ====  ====================================================================  ==========================================
    Item  Weakness                                                              State
    ====  ====================================================================  ==========================================
-   W1    The mutant draw catches 26 of 30, exactly the bar, so losing any one  open; four survivors (shifter
+   W1    The mutant draw catches 26 of 30, exactly the bar, so losing any one  open; the four survivors (shifter
          catch fails it. The late change's testbench catches the same 26 at    ``pixel_last``, filter ``mid_valid``,
-         the top.                                                              ``test_frames``, ``current_step``) were
-                                                                               read as unreachable at the ports
+         the top.                                                              ``test_frames``, ``current_step``) are
+                                                                               equivalent under conditions that
+                                                                               tests/equivalence asserts in every run
+                                                                               (runs, surviving mutants record)
    W2    The APB crossing relies on ``clk`` being much faster than ``pclk``:   open; holds at 800 MHz against 100 MHz
          a late acknowledge or refusal ends within about 7.5 ns, before the
          next ``pclk`` sample.

@@ -160,12 +160,12 @@ build/so_top_eco_mut``.
    Level    All, release        All, now            Control, release    Control, now
    =======  ==================  ==================  ==================  ==================
    lane     28 of 30 (93.3%)    28 of 30 (93.3%)    18 of 20 (90%)      19 of 20 (95%)
-   top      26 of 30 (86.7%)    not finished        20 of 20 (100%)     not finished
-   top_eco  26 of 30 (86.7%)    not finished        20 of 20 (100%)     not finished
+   top      26 of 30 (86.7%)    26 of 30 (86.7%)    20 of 20 (100%)     20 of 20 (100%)
+   top_eco  26 of 30 (86.7%)    26 of 30 (86.7%)    20 of 20 (100%)     20 of 20 (100%)
    =======  ==================  ==================  ==================  ==================
 
-At the lane every mutant caught in the release run is caught again, and
-mutant 101 is caught by ``ff_load``. The top's two runs had not finished
-when this record was written. The lane's
-testbench runs took 5.4 s of simulation in all, against the bench budget
-of 40 s.
+At both levels every mutant caught in the release run is caught again, and
+mutant 101 is caught by ``ff_load``. The top's four survivors remain, since
+they are equivalent, and the late change's run leaves the same four. The
+testbench runs took 5.4 s of simulation in all at each frozen level and
+5.9 s on the patched copy, against the bench budget of 40 s.

@@ -23,6 +23,9 @@ DETECT_THRESHOLD = 150
 
 STACK1_COUNT = 136
 LONG_RESET = 300
+SAME_START = 64
+FILTER_ROW_RESET = 1097
+SAME_WORDS = 64
 
 
 # ----------------------------------------------------------------------------
@@ -157,8 +160,8 @@ class Case:
     def refused_read(self, address, line):
         self.events.append([model.REFUSED_READ, line, address, 0])
 
-    def core_reset(self, cycles, line=None):
-        self.events.append([3, self.line if line is None else line, 0, cycles])
+    def core_reset(self, cycles, line=None, lose=False):
+        self.events.append([3, self.line if line is None else line, 1 if lose else 0, cycles])
 
     def apb_reset(self, cycles, line=None):
         self.events.append([4, self.line if line is None else line, 0, cycles])
@@ -232,7 +235,7 @@ class Case:
             if event[0] == 2:
                 event[3] = next(values)
         for record in self.records:
-            if record["free"] or not exact:
+            if record["free"] or record.get("lost") or not exact:
                 continue
             for lane in range(model.LANES):
                 occupancy = model.lane_fifo_peak([32 * row + column for column, row, _, _ in record["peaks"][lane]])
@@ -373,7 +376,8 @@ def case_queue_full():
 
 def case_ff_load():
     case = Case("ff_load", 107, "per-lane tables by lane mask, reload of lane 2 during a stack")
-    case.start(random_table(case.rng), 8)
+    table = random_table(case.rng)
+    case.start(table, 8)
     for lane in range(model.LANES):
         patch = random_table(case.rng, gain=(0x1C0, 0x1E0) if lane % 2 else (0x220, 0x240))
         start = 40 * lane + 16
@@ -392,13 +396,23 @@ def case_ff_load():
     reload = random_table(case.rng, gain=(0x1C0, 0x1D0))
     case.load_table(reload[96:108], 0b0100, 96, reload_line)
     case.stack(scenes[2], 8)
+
+    # Lane 0 words rewritten with their own content while frames stream in.
+    # The table is unchanged, so the stack stays exact, and every write must
+    # keep to its own slot without costing a frame read. Gaps in tap_valid
+    # move the writes against the pixel words, because pclk is exactly
+    # eight clk cycles here.
+    same_line = case.line + 600
+    case.load_table(table[SAME_START:SAME_START + SAME_WORDS], 0b0001, SAME_START, same_line)
     for scene in scenes[3:]:
-        case.stack(scene, 8)
+        case.stack(scene, 8, gap=0.02)
     case.finish([model.STACKS, model.DROPPED, model.SYNC_ERRORS, model.STATUS] + SATURATED)
 
     patch_lines = [index for index, event in enumerate(case.events) if event[0] == 1 and event[1] == 0
                    and event[2] == model.FF_ADDR and event[3] >> 8 != 0xF]
     reload_index = next(index for index, event in enumerate(case.events) if event[1] == reload_line)
+    if case.records[-1]["free"]:
+        raise model.ModelError("ff_load: the rewrite of lane 0 with its own content frees its stack")
     for cut in (patch_lines[0], reload_index):
         events = [tuple(e) for index, e in enumerate(case.events) if not (cut <= index < cut + 25)]
         events = [e for e in events if e[0] != 2]
@@ -432,10 +446,24 @@ def case_rst_core():
     case.stack(Scene(case.rng), 16)
     case.stack(Scene(case.rng), 2)
     case.stack(Scene(case.rng), 2)
+
+    # Reset in the last row of a filter pass. That stack is lost, and the
+    # stack after the reset must come out whole.
+    case.idle(1000)
+    case.write(model.FRAMES, 0, case.line - 500)
+    case.stack(Scene(case.rng), 1)
+    case.core_reset(8, case.line - 1 + FILTER_ROW_RESET, lose=True)
+    case.idle(FILTER_ROW_RESET + 8)
+    case.configure(1, line=case.line)
+    case.idle(1400)
+    case.stack(Scene(case.rng), 1)
     case.finish(STANDARD_READS + [model.CTRL, model.FRAMES])
     idents = [model.decode_word(word)["last"] for word in case.expected if word >> 62 == 2]
-    if idents != [0, 0, 1]:
+    if idents != [0, 0, 1, 0]:
         raise model.ModelError("rst_core: stack identifiers %s" % idents)
+    if sum(1 for record in case.records if record.get("lost")) != 1:
+        raise model.ModelError("rst_core: the reset in the filter pass loses %d stacks"
+                               % sum(1 for record in case.records if record.get("lost")))
     before = next(event for event in case.events if event[0] == 2 and event[1] == long_line - 400)
     if before[3] == 0:
         raise model.ModelError("rst_core: the read before the long reset returns 0")

@@ -153,9 +153,12 @@ the second, and W13 to W15 from the fourth (L9, T11 and the late change).
                                                                                touched nets routed with none, and 121
                                                                                frozen nets changed their routing,
                                                                                against 18,702 in L9e
-   W14   The planned scan-enable tree loses 4 of its 584 buffers in the        open; every scan-enable pin meets its
-         tree stage's repair, and two upper buffers then drive 23 and 30       slew limit in L9
-         loads against the plan's 8.
+   W14   The planned scan-enable tree loses 4 of its 584 buffers in the        closed: the place stage holds the
+         tree stage's repair, and two upper buffers then drive 23 and 30       tree's nets by dont_touch, and the tree
+         loads against the plan's 8.                                           stage's check and the floorplan check
+                                                                               hold every fanout to the plan (L10: 584
+                                                                               buffers; L9's tree stage fails it with
+                                                                               8 faults)
    W15   The GDS targets follow file dates, so a fresh clone streams both      closed: GDS, final pictures and hand-off
          levels' GDS again from unchanged databases.                           views hang on keys of their inputs'
                                                                                content, so on the release build with

@@ -167,8 +167,15 @@ The score is r / sqrt(s_b) in units of 1/16.
 A pixel is a candidate when its score is above ``THRESHOLD`` (signed), it is
 in a reporting column (interface, section 3.2), its score is above that of
 each in-tile neighbour that comes before it in raster order and at least
-that of each in-tile neighbour after it. A plateau therefore reports one
-peak, its first pixel in raster order.
+that of each in-tile neighbour after it.
+
+A pixel of a plateau of equal scores therefore reports only when no in-tile
+neighbour before it in raster order has an equal score. A row, column,
+diagonal, anti-diagonal or square reports one pixel, its first in raster
+order. A V or other plateau with a gap in its upper edge reports one pixel
+for each point of that edge with no earlier neighbour on the plateau. With
+equal scores at (5, 10), (6, 11) and (7, 10), pixels (5, 10) and (7, 10)
+report.
 
 4 Lane
 ======
@@ -548,9 +555,16 @@ A pixel is a candidate when its score is at least ``THRESHOLD`` (signed), it
 is in a reporting column (interface, section 3.2), its score is above that of
 each in-tile neighbour that comes before it in raster order and at least that
 of each in-tile neighbour after it. Only the first condition differs from
-section 3.7: a score equal to ``THRESHOLD`` now qualifies. The plateau and
-neighbour rules are unchanged, so a plateau whose score equals ``THRESHOLD``
-reports its first pixel in raster order and no other.
+section 3.7: a score equal to ``THRESHOLD`` now qualifies.
+
+The neighbour rule is that of the earlier builds. A pixel of a plateau
+whose score equals ``THRESHOLD`` reports only when no in-tile neighbour
+before it in raster order has an equal score. A row, column, diagonal,
+anti-diagonal or square reports one pixel, its first in raster order. A V
+or other plateau with a gap in its upper edge reports one pixel for each
+point of that edge with no earlier neighbour on the plateau. With scores
+equal to ``THRESHOLD`` at (5, 10), (6, 11) and (7, 10), pixels (5, 10) and
+(7, 10) report and (6, 11) does not.
 
 In ``dde_matched_filter`` the test is the last term of ``peak``, which
 compares ``left_score`` with ``test_threshold`` as two signed 16-bit values,
@@ -608,6 +622,8 @@ cases below, in which scores equal ``THRESHOLD`` exactly.
 * plateaus of two to four pixels, in a row, a column, a diagonal, an
   anti-diagonal and a square, one of them on column 0 of lane 0, of which
   only the first pixel in raster order may report
+* a V of three pixels in lane 1 at (5, 10), (6, 11) and (7, 10), of which
+  (5, 10) and (7, 10) must report and (6, 11) must not
 * ``THRESHOLD`` at 32767, with clamped scores at single pixels and plateaus
   in the reporting edge columns and rows
 * ``THRESHOLD`` at -32768, with pixel (0, 0) of lane 0 and its later

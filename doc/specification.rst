@@ -357,10 +357,10 @@ design by scripts/check_floorplan.
 11 Late change
 ==============
 
-This section applies to the ECO build of the lane only, which is built from
-the sources with the ECO's RTL change applied (eco/rtl.patch). The frozen
-build stores and shifts every corrected pixel as sections 3 and 4 give
-them. Ports, registers, SRAM slots, the outline, the pins and the top are
+This section applies to the ECO build and the metal-only build of the lane
+(section 12), which are built from the sources with the ECO's RTL change
+applied (eco/rtl.patch). The frozen build stores and shifts every corrected
+pixel as sections 3 and 4 give them. Ports, registers, SRAM slots, the outline, the pins and the top are
 the same in both builds.
 
 11.1 Function
@@ -542,8 +542,11 @@ itself saturated.
 This section applies to the metal-only build of the lane, which is built
 from the sources with the late change's patches (section 11) and then the
 metal-only change's RTL patch applied (meco/rtl.patch). It differs from the
-late change's build in the threshold test alone. Sections 3.7 and 11 still
-hold for the frozen and late-change builds. Ports, registers, SRAM slots, the
+late change's build in the threshold test alone, and section 11, the
+replacement of saturated pixels, holds for it as written. Section 3.7 and
+the peaks "above the threshold" of section 1 hold for the frozen and
+late-change builds only. Section 12.1 gives the candidate test of the
+metal-only build. Ports, registers, SRAM slots, the
 outline, the pins and the top are the same in all three builds. The change
 is made on the late change's routed lane by connecting spare cells and
 changing wires, with no cell added, removed, resized or moved.

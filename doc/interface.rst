@@ -161,7 +161,7 @@ Every word on ``cand_data`` is a candidate or a trailer, told apart by bits
    [51:45]   column      global column, 28 x lane + local column (0 to 115)
    [44:40]   row         row in the tile (0 to 31)
    [39:32]   \-          0
-   [31:16]   score       signed score (section 5 of the specification)
+   [31:16]   score       signed score (specification, section 3.6)
    [15:0]    sum         accumulated pixel value at the peak
    ========  ==========  ==================================================
 

@@ -220,7 +220,7 @@ the patched RTL and on the same RTL with the strict test, and not kept:
 * ``THRESHOLD`` left at its reset value, with clamped scores at edges and
   corners
 * a replaced pixel of a 2-frame stack that scores exactly ``THRESHOLD``
-* the plateau of M1
+* the plateau of M1, which stack 3 of ``threshold_equal`` now holds
 
 All four match the model on the patched RTL and fail on the strict one. The
 table gives the faults found.
@@ -230,26 +230,28 @@ table gives the faults found.
    ====  ========  ===============================================  ===============================================  ==================================
    Item  Severity  Failing case                                     Fix                                              Covered by
    ====  ========  ===============================================  ===============================================  ==================================
-   M1    medium    A plateau whose upper edge has a gap reports     Sections 12.1 and 3.7 should say that a plateau  Not in the metal-only runs. The
-                   more than one pixel. With scores of 32767 at     reports each pixel that has no earlier           review's case passes on the
-                   (5, 10), (6, 11) and (7, 10) of lane 1 and       neighbour on it, the first in raster order       patched RTL with both candidates.
-                   ``THRESHOLD`` at 32767, pixel (7, 10) has no     among them, so that a row, column, diagonal,
-                   earlier neighbour on the plateau, and the RTL    anti-diagonal or square reports one. The patch
-                   and model report (5, 10) and (7, 10). Section    to the case generator should add such a
-                   12.1 says the first pixel and no other, and      plateau to stack 3 of ``threshold_equal``, and
-                   section 3.7 one peak. At 32766 the earlier       section 12.3 should list it.
-                   builds report both as well.
-   M2    low       Section 12 says that sections 3.7 and 11 hold    Section 12 should say that section 11 holds for  ``threshold_equal`` stacks 0 and 1
-                   for the frozen and late-change builds, and       the metal-only build too, and that section 1's   and every ``replace_`` run
-                   section 11 applies to the late change's build    "above the threshold" and section 3.7 hold for
-                   only, so the replacement in the metal-only       the frozen and late-change builds only.
-                   build rests on "differs in the threshold test
-                   alone". It does replace: in a 2-frame stack
-                   with ``THRESHOLD`` at 316, the peak at lane 1
+   M1    medium    A plateau whose upper edge has a gap reports     Sections 3.7 and 12.1 now say that a plateau     ``threshold_equal`` stack 3, in
+                   more than one pixel. With scores of 32767 at     pixel reports when no earlier in-tile            which (5, 10) and (7, 10) report.
+                   (5, 10), (6, 11) and (7, 10) of lane 1 and       neighbour has an equal score, so that a row,     On the late change's RTL a case of
+                   ``THRESHOLD`` at 32767, pixel (7, 10) has no     column, diagonal, anti-diagonal or square        stacks 0 and 1 and the V alone
+                   earlier neighbour on the plateau, and the RTL    reports one pixel and a V one pixel per point    fails with neither V pixel
+                   and model report (5, 10) and (7, 10). Section    of its upper edge, with this V as the example.   reported.
+                   12.1 says the first pixel and no other, and      RTL and model are unchanged. The metal-only
+                   section 3.7 one peak. At 32766 the earlier       case generator adds the V to stack 3 of
+                   builds report both as well.                      ``threshold_equal`` with the model's words,
+                                                                    and section 12.3 and the patches' notes list
+                                                                    it.
+   M2    low       Section 12 says that sections 3.7 and 11 hold    Section 12 now says that section 11 holds for    ``threshold_equal`` stacks 0 and 1
+                   for the frozen and late-change builds, and       the metal-only build as written, and that        and every ``replace_`` run
+                   section 11 applies to the late change's build    section 3.7 and section 1's peaks "above the
+                   only, so the replacement in the metal-only       threshold" hold for the frozen and
+                   build rests on "differs in the threshold test    late-change builds only. Section 11's scope
+                   alone". It does replace: in a 2-frame stack      names both the late change's and the
+                   with ``THRESHOLD`` at 316, the peak at lane 1    metal-only build.
                    (11, 25) scores 316 only through the
                    replacement. Section 1 still says peaks above
                    the threshold.
-   M3    low       Section 12.2 says that the interface holds as    The interface should cite section 3.6 of the     reading only
+   M3    low       Section 12.2 says that the interface holds as    The interface cites section 3.6 of the           reading only
                    written, but its candidate word takes the score  specification for the score field.
                    field from section 5 of the specification,
                    which is the top's unit table. The score is

@@ -167,8 +167,15 @@ The score is r / sqrt(s_b) in units of 1/16.
 A pixel is a candidate when its score is above ``THRESHOLD`` (signed), it is
 in a reporting column (interface, section 3.2), its score is above that of
 each in-tile neighbour that comes before it in raster order and at least
-that of each in-tile neighbour after it. A plateau therefore reports one
-peak, its first pixel in raster order.
+that of each in-tile neighbour after it.
+
+A pixel of a plateau of equal scores therefore reports only when no in-tile
+neighbour before it in raster order has an equal score. A row, column,
+diagonal, anti-diagonal or square reports one pixel, its first in raster
+order. A V or other plateau with a gap in its upper edge reports one pixel
+for each point of that edge with no earlier neighbour on the plateau. With
+equal scores at (5, 10), (6, 11) and (7, 10), pixels (5, 10) and (7, 10)
+report.
 
 4 Lane
 ======
@@ -350,10 +357,10 @@ design by scripts/check_floorplan.
 11 Late change
 ==============
 
-This section applies to the ECO build of the lane only, which is built from
-the sources with the ECO's RTL change applied (eco/rtl.patch). The frozen
-build stores and shifts every corrected pixel as sections 3 and 4 give
-them. Ports, registers, SRAM slots, the outline, the pins and the top are
+This section applies to the ECO build and the metal-only build of the lane
+(section 12), which are built from the sources with the ECO's RTL change
+applied (eco/rtl.patch). The frozen build stores and shifts every corrected
+pixel as sections 3 and 4 give them. Ports, registers, SRAM slots, the outline, the pins and the top are
 the same in both builds.
 
 11.1 Function
@@ -535,8 +542,11 @@ itself saturated.
 This section applies to the metal-only build of the lane, which is built
 from the sources with the late change's patches (section 11) and then the
 metal-only change's RTL patch applied (meco/rtl.patch). It differs from the
-late change's build in the threshold test alone. Sections 3.7 and 11 still
-hold for the frozen and late-change builds. Ports, registers, SRAM slots, the
+late change's build in the threshold test alone, and section 11, the
+replacement of saturated pixels, holds for it as written. Section 3.7 and
+the peaks "above the threshold" of section 1 hold for the frozen and
+late-change builds only. Section 12.1 gives the candidate test of the
+metal-only build. Ports, registers, SRAM slots, the
 outline, the pins and the top are the same in all three builds. The change
 is made on the late change's routed lane by connecting spare cells and
 changing wires, with no cell added, removed, resized or moved.
@@ -548,9 +558,16 @@ A pixel is a candidate when its score is at least ``THRESHOLD`` (signed), it
 is in a reporting column (interface, section 3.2), its score is above that of
 each in-tile neighbour that comes before it in raster order and at least that
 of each in-tile neighbour after it. Only the first condition differs from
-section 3.7: a score equal to ``THRESHOLD`` now qualifies. The plateau and
-neighbour rules are unchanged, so a plateau whose score equals ``THRESHOLD``
-reports its first pixel in raster order and no other.
+section 3.7: a score equal to ``THRESHOLD`` now qualifies.
+
+The neighbour rule is that of the earlier builds. A pixel of a plateau
+whose score equals ``THRESHOLD`` reports only when no in-tile neighbour
+before it in raster order has an equal score. A row, column, diagonal,
+anti-diagonal or square reports one pixel, its first in raster order. A V
+or other plateau with a gap in its upper edge reports one pixel for each
+point of that edge with no earlier neighbour on the plateau. With scores
+equal to ``THRESHOLD`` at (5, 10), (6, 11) and (7, 10), pixels (5, 10) and
+(7, 10) report and (6, 11) does not.
 
 In ``dde_matched_filter`` the test is the last term of ``peak``, which
 compares ``left_score`` with ``test_threshold`` as two signed 16-bit values,
@@ -608,6 +625,8 @@ cases below, in which scores equal ``THRESHOLD`` exactly.
 * plateaus of two to four pixels, in a row, a column, a diagonal, an
   anti-diagonal and a square, one of them on column 0 of lane 0, of which
   only the first pixel in raster order may report
+* a V of three pixels in lane 1 at (5, 10), (6, 11) and (7, 10), of which
+  (5, 10) and (7, 10) must report and (6, 11) must not
 * ``THRESHOLD`` at 32767, with clamped scores at single pixels and plateaus
   in the reporting edge columns and rows
 * ``THRESHOLD`` at -32768, with pixel (0, 0) of lane 0 and its later

@@ -120,7 +120,7 @@ module equivalence_tb;
         // the pass end if it were taken as valid
         if (bench.reset_done && bench.dut.u_lane1.lane_rst_n && test_shift1 && !left_valid1 && (left_peak1 || left_end1))
             miss($sformatf("lane 1 peak test: empty entry at position %0d would be a %s",
-                           bench.dut.u_lane1.u_filter.left_position, left_end1 ? "pass end" : "peak"));
+                           bench.dut.u_lane1.u_filter.left_position, left_end1 ? string'("pass end") : string'("peak")));
     end
 
     wire current_step2  = bench.dut.u_lane2.u_filter.current_step;
@@ -130,6 +130,66 @@ module equivalence_tb;
         // A valid current entry is replaced or tested in every cycle
         if (bench.reset_done && bench.dut.u_lane2.lane_rst_n && current_valid2 && !current_step2)
             miss("lane 2 peak test: current_valid high in a cycle without current_step");
+    end
+
+    // ========================================================================
+    // Tail output, lane 0
+    // ========================================================================
+
+    // mutant_pending follows tail_pending with the set term of mutant 92,
+    // which drops column_step. Where it is high and tail_pending is low, a
+    // wrapping step gives the mutant one extra output, and that output must
+    // be one that no later stage can use.
+    wire        filter_rst_n  = bench.dut.u_lane0.u_filter.rst_n;
+    wire        filter_step   = bench.dut.u_lane0.u_filter.filter_step;
+    wire        step_wraps    = bench.dut.u_lane0.u_filter.step_wraps;
+    wire [4:0]  step_column   = bench.dut.u_lane0.u_filter.step_column;
+    wire        tail_pending  = bench.dut.u_lane0.u_filter.tail_pending;
+    wire        step_output   = bench.dut.u_lane0.u_filter.step_output;
+    wire [4:0]  output_row    = bench.dut.u_lane0.u_filter.output_row;
+    wire [4:0]  output_col    = bench.dut.u_lane0.u_filter.output_col;
+    wire [9:0]  score_next    = bench.dut.u_lane0.u_filter.score_next;
+    wire        scores_busy   = bench.dut.u_lane0.u_filter.window_valid || bench.dut.u_lane0.u_filter.half_valid
+                                || bench.dut.u_lane0.u_filter.band_valid || bench.dut.u_lane0.u_filter.scale_valid
+                                || bench.dut.u_lane0.u_filter.partial_valid || bench.dut.u_lane0.u_filter.product_valid
+                                || bench.dut.u_lane0.u_filter.score_valid || bench.dut.u_lane0.u_filter.flush_active
+                                || bench.dut.u_lane0.u_filter.current_valid || bench.dut.u_lane0.u_filter.mid_valid
+                                || bench.dut.u_lane0.u_filter.left_valid;
+
+    logic       mutant_pending = 1'b0;
+    bit         origin_due     = 1'b0;
+    int         extra_outputs  = 0;
+
+    always @(negedge clk) begin
+        // The extra output is an empty score of row 0, just before pixel (0, 0)
+        if (bench.reset_done && filter_rst_n && filter_step && step_wraps && mutant_pending && !tail_pending) begin
+            extra_outputs++;
+            if (output_row == 5'd31)
+                miss("lane 0 tail output: the extra output would be pixel (31, 31), the pass's last");
+            if (scores_busy)
+                miss("lane 0 tail output: the extra output would meet scores still in the filter");
+            if (score_next[9:5] != 5'd0)
+                miss($sformatf("lane 0 tail output: the extra output would take score position %0d", score_next));
+            origin_due = 1'b1;
+        end else if (origin_due && step_output) begin
+            if (output_row != 5'd0 || output_col != 5'd0)
+                miss($sformatf("lane 0 tail output: pixel (%0d, %0d) follows the extra output, not (0, 0)",
+                               output_row, output_col));
+            origin_due = 1'b0;
+        end
+
+        if (!filter_rst_n) begin
+            mutant_pending = 1'b0;
+            origin_due     = 1'b0;
+        end else if (step_column == 5'd31)
+            mutant_pending = 1'b1;
+        else if (filter_step && step_wraps)
+            mutant_pending = 1'b0;
+    end
+
+    final begin
+        if (extra_outputs > 0)
+            $display("EQUIV NOTE lane 0 tail output: %0d extra outputs of mutant 92 checked", extra_outputs);
     end
 
 endmodule

@@ -44,10 +44,11 @@ def run(binary, plusargs, start):
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=300)
     lines = result.stdout.splitlines()
     bench = next((line for line in lines if line.startswith("BENCH PASS") or line.startswith("BENCH FAIL")), "no verdict")
-    misses = [line for line in lines if line.startswith("EQUIV FAIL")]
+    misses = [line for line in lines if line.startswith("EQUIV FAIL time")][:3]
+    notes = [line for line in lines if line.startswith("EQUIV NOTE")]
     verdict = next((line for line in lines if line in ("EQUIV PASS",) or line.startswith("EQUIV FAIL ")
                     and "misses" in line), "EQUIV FAIL no verdict")
-    return plusargs, start, bench, verdict, misses
+    return plusargs, start, bench, verdict, misses + notes
 
 
 def main():
@@ -66,11 +67,10 @@ def main():
         results = list(pool.map(lambda job: run(binary, *job), jobs))
 
     failed = 0
-    for plusargs, start, bench, verdict, misses in results:
+    for plusargs, start, bench, verdict, reported in results:
         print("%-40s start %d  %-12s %s" % (plusargs, start, bench.split(":")[0][:12], verdict))
-        for line in misses[:3]:
-            if "misses" not in line:
-                print("    " + line)
+        for line in reported:
+            print("    " + line)
         if verdict != "EQUIV PASS":
             failed += 1
     print("EQUIV %s: %d of %d runs hold every condition" % ("PASS" if failed == 0 else "FAIL",

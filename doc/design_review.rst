@@ -106,8 +106,12 @@ the second, and W13 to W15 from the fourth (L9, T11 and the late change).
          catch fails it. The late change's testbench catches the same 26 at    ``pixel_last``, filter ``mid_valid``,
          the top.                                                              ``test_frames``, ``current_step``) are
                                                                                equivalent under conditions that
-                                                                               tests/equivalence asserts in every run
-                                                                               (runs, surviving mutants record)
+                                                                               tests/equivalence asserts in every run,
+                                                                               as are the lane's survivors 3, 33 and
+                                                                               92, and each assertion was seen to fail
+                                                                               on a scratch copy that breaks its
+                                                                               condition (runs, surviving mutants
+                                                                               record)
    W2    The APB crossing relies on ``clk`` being much faster than ``pclk``:   open; holds at 800 MHz against 100 MHz
          a late acknowledge or refusal ends within about 7.5 ns, before the
          next ``pclk`` sample.

@@ -23,7 +23,7 @@ hold in the runs of this record too.
                              ``u_ctrl.frame_index``
    lane   33       all       ``u_ctrl.reg_shift_valid`` stuck at 1 as the load           equivalent in the top
                              condition of ``u_ctrl.pass_first``
-   lane   92       control   ``u_filter.column_step`` stuck at 1 in the set term of      survives, see 3.3
+   lane   92       control   ``u_filter.column_step`` stuck at 1 in the set term of      equivalent in the top
                              ``u_filter.tail_pending``
    lane   101      control   ``u_ctrl.slot`` inverted in ``table_pending & slot``        caught by ``ff_load``
    top    4        all       ``u_lane2.u_shifter.pixel_last`` inverted                   equivalent
@@ -87,7 +87,7 @@ inside the design`` on a trial line).
            accumulator's first sum of that pass. The accumulator reads
            ``pass_first`` only then, and the next frame end lies at least
            1,024 cycles after the frame end that the shift answers.
-   4      ``pixel_count`` reaches 1 exactly four cycles after ``word_ready``.  lane 2 shifter
+   4       ``pixel_count`` reaches 1 exactly four cycles after ``word_ready``.  lane 2 shifter
            The inverted register feeds its own hold path, so it toggles three
            times between its load and its one read, which cancels the
            inversion. This holds for any input.
@@ -102,19 +102,61 @@ inside the design`` on a trial line).
    29      ``current_valid`` is never high in a cycle without                   lane 2 peak test
            ``current_step``, because a pass's scores come in consecutive
            cycles and the flush starts in the cycle after the last one.
+   92      Where the mutant's ``tail_pending`` would be set and the design's    lane 0 tail output
+           is not, the next wrapping step finds the filter idle (no score,
+           flush or valid test entry in flight), ``score_next`` in row 0 and
+           ``tail_row`` below 31, and pixel (0, 0) is the next output. The
+           mutant's extra output is then an empty score of row 0 whose
+           position the pass's first score takes again, and it leaves the
+           score line before any pop reaches it.
    ======  ===================================================================  =========================
 
 The assertions hold in 24 of 24 runs (``EQUIV PASS: 24 of 24 runs hold
-every condition``). Two of them were seen to fail on scratch copies of the
-RTL outside the repository:
+every condition``), and the two rst_core runs each check one extra output
+of mutant 92 (``EQUIV NOTE lane 0 tail output: 1 extra outputs of mutant
+92 checked``). Each assertion was seen to fail on a scratch copy of the RTL
+outside the repository. The table below gives the change, the first line
+of the harness and the runs that failed.
 
-* the stack sequencer changed to advance ``seq_index`` at pixel 1022 of a
-  frame: ``EQUIV FAIL time 32470000: lane 0 frame end: seq_index 1 in the
-  cycle before, 0 at the mark`` (workload, 64 misses), while the testbench
-  itself passed.
-* the shifter's pixel count changed to skip from 3 to 1: ``EQUIV FAIL time
-  32511250: lane 2 shifter: pixel_count 1 at 3 cycles after word_ready``
-  (workload, 3,901 misses).
+.. table:: Assertions seen to fail
+
+   ======  ====================================================  ==================================================================  ============
+   Mutant  Change in the scratch copy                            First miss                                                          Runs failed
+   ======  ====================================================  ==================================================================  ============
+   3       stack sequencer advances ``seq_index`` at pixel       ``EQUIV FAIL time 32470000: lane 0 frame end: seq_index 1 in the    workload, 64
+           1022 of a frame                                       cycle before, 0 at the mark``                                       misses
+   4       shifter's pixel count skips from 3 to 1               ``EQUIV FAIL time 32511250: lane 2 shifter: pixel_count 1 at 3      workload,
+                                                                 cycles after word_ready``                                           3,901 misses
+   22      lane 1's ``cfg_edge`` tied to 01, as lane 0's         ``EQUIV FAIL time 36411250: lane 1 peak test: empty entry at        2 of 24
+                                                                 position 0 would be a peak``
+   27      lane 0's flush starts one cycle after the last        ``EQUIV FAIL time 53093750: lane 0 peak test: pass_end 1025 cycles  24 of 24
+           score, from a registered ``score_last``               after the load of test_frames``
+   29      lane 2's flush takes its current step at              ``EQUIV FAIL time 53051250: lane 2 peak test: current_valid high    24 of 24
+           ``flush_count`` = 1 instead of 0                      in a cycle without current_step``
+   33      lane 0's ``done_first`` cleared at                    ``EQUIV FAIL time 32513750: lane 0 pass start: done_first 0 before  24 of 24
+           ``reg_shift_valid``                                   the first sum, 1 at reg_shift_valid``
+   92      lane 0's ``virtual_column`` reset to 31               ``EQUIV FAIL time 51761250: lane 0 tail output: the extra output    14 of 24
+                                                                 would be pixel (31, 31), the pass's last``
+   ======  ====================================================  ==================================================================  ============
+
+The first lines come from the workload run, except for 22, whose misses
+come only from the two queue_full runs (136 in each). The testbench itself
+passed every run on the copies for 29, 33 and 92, the workload run on the
+copy for 3, and 22 of 24 runs on the copy for 27. It failed 10 runs on the
+copy for 22, since the edge setting moves lane 1's candidates.
+
+None of the assertions for 22, 27, 29 and 33 can fail under its own mutant,
+because the mutant leaves the condition as it is, so each was shown on
+another change that breaks the condition. Mutant 22 holds ``mid_valid`` and
+therefore ``left_valid`` at 1, and the assertion looks at entries whose
+``left_valid`` is low. Mutant 27 changes the value of ``test_frames`` but
+not when it is loaded or when ``pass_end`` comes. Mutant 29 makes
+``current_step`` high in every cycle, and the assertion looks at cycles
+without it. Mutant 33 changes only the load of ``pass_first``, and the
+assertion reads ``done_first`` and ``reg_shift_valid``. Each of the four
+was also applied by hand to a scratch copy in its own lane only, through a
+renamed copy of the unit that only that lane instantiates. The testbench
+passed 24 of 24 runs on each copy, and the assertions held in 24 of 24.
 
 3.2 What the assertions leave out
 ---------------------------------
@@ -125,8 +167,6 @@ take the same values, because the pass registers change only at the next
 pass's first sum. With mutant 29 the current entry also changes in cycles
 without a score, and the score line takes it then, but only during the
 flush, and those entries leave the line before any valid pop reaches them.
-The assertions for mutants 22, 27, 29 and 33 have not yet been seen to
-fail on a bad input.
 
 3.3 Mutant 92
 -------------
@@ -134,14 +174,40 @@ fail on a bad input.
 The mutant sets ``tail_pending`` whenever ``virtual_column`` ends in 31
 while the filter's last row is inactive. That state follows only a core
 reset that reaches the lane in the cycle with ``virtual_column`` = 30, or a
-power-up value. ``rst_core`` now ends with such a reset, 1,097 cycles after
-the last pixel of a 1-frame stack, and a probe saw the lane's reset in that
-cycle. The stack is lost (section 2 of the case notes), and the next stack
-is checked whole. The mutant still passes: its one extra filter output
-comes at the next pass's input (1, 0) as pixel (30, 31), lands at score
-position 0 just before the pass's first score, which starts the count
-again, and is neither last nor popped. No input at the top's ports changes
-an output then. An assertion of this condition is not written yet.
+power-up value. ``rst_core`` ends with such a reset, 1,097 cycles after the
+last pixel of a 1-frame stack. The stack is lost (section 2 of the case
+notes), and the next stack is checked whole. The mutant's one extra filter
+output comes at the next pass's input (1, 0) as pixel (30, 31), since
+``tail_row`` was last loaded at input (31, 31). It lands at score position
+0 just before the pass's first score, which starts the count again, and it
+is neither last nor popped. A core reset leaves the filter empty and
+``score_next`` at 0, and the lane starts every pass after it with
+``in_first``, so no input at the top's ports changes an output.
+
+The harness keeps the mutant's ``tail_pending`` beside the design's and
+checks every extra output that the mutant would give against the condition
+in 3.1. Under the mutant itself the two registers agree, so the assertion
+is made on the frozen design only. In the runs, the extra output comes once
+in each rst_core run and meets the condition.
+
+The scratch copy for 92 resets lane 0's ``virtual_column`` to 31, so that
+every core reset leaves the mutant's state. From a start of all ones
+``tail_row`` then holds 31 at the first pass, and in rst_core and rst_both
+a reset after a whole pass leaves it at 31 too. The extra output would then
+be taken as the pass's last pixel. The assertion failed in 14 of 24 runs on
+that copy, while the testbench passed all 24. With mutant 92 applied to the
+same copy as well, the testbench failed in exactly those 14 runs and passed
+the other 10. In the workload run from all ones it failed 571 cycles after
+the assertion's miss:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 41980: stack 0 lane 0: expected 40009000021a3cc9 (expect.hex line 1), received 40009100021a3cc9
+
+A power-up state with ``virtual_active`` low, ``virtual_column`` ending in
+31 and ``tail_row`` at 31 would have the same effect on the first pass. The
+mutant check starts from all ones, where ``virtual_column`` counts on
+during the reset, and the proof starts from zeros, so neither reaches it.
 
 4 Figures
 =========

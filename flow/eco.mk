@@ -65,7 +65,8 @@ eco-synth: $(ECO_LANE)/1_synth.v
 # The frozen database is read, never made: it is no prerequisite, so that
 # this stage cannot start the frozen flow. Its hash is in the key, so the
 # ECO runs again on a rebuilt frozen lane.
-$(ECO_LANE)/eco.key: $(ECO_LANE)/1_synth.v $(LIB_TCL) flow/lane/eco.tcl flow/lib/eco_route.tcl scripts/eco_patch.py \
+$(ECO_LANE)/eco.key: $(ECO_LANE)/1_synth.v $(LIB_TCL) flow/lane/eco.tcl flow/lib/eco_route.tcl \
+        flow/lib/eco_reroute.tcl scripts/eco_patch.py \
         constraints/lane_func.sdc flow/lane/setup.tcl FORCE
 	+@mkdir -p $(@D)
 	+@{ sha256sum $(filter-out FORCE flow/lane/setup.tcl,$^) $(ECO_FROZEN)/6_final.odb; \
@@ -74,6 +75,8 @@ $(ECO_LANE)/eco.key: $(ECO_LANE)/1_synth.v $(LIB_TCL) flow/lane/eco.tcl flow/lib
 
 $(ECO_LANE)/5_route.odb: $(ECO_LANE)/eco.key
 	$(call run,lane,5_eco,ECO_FROZEN_DB=$(ECO_FROZEN)/6_final.odb $(OPENROAD) flow/lane/eco.tcl)
+	$(call run,lane,5_eco_reroute,REROUTE_DB=$@ REROUTE_REPORT=$(@D)/eco_route_drc.rpt \
+	    $(OPENROAD) flow/lib/eco_reroute.tcl)
 
 # The frozen flow's threshold swaps on the routed ECO lane, as after the
 # frozen lane's route

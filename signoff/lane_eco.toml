@@ -60,21 +60,21 @@ start = "$frozen/6_final.odb"
 keep  = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # At most 3% of the frozen lane's instances added, removed or resized (the
-# specification's ECO limit). The frozen lane L9 holds 45,894 instances,
-# fillers and taps left out (scripts/eco_share.tcl), so each count may
-# reach 1,376. A rebuilt frozen lane needs these figures again, while the
-# share below follows the run.
+# specification's ECO limit). The frozen lane L10 holds 47,091 instances,
+# spare cells in, fillers and taps left out (scripts/eco_share.tcl), so each
+# count may reach 1,412. A rebuilt frozen lane needs these figures again,
+# while the share below follows the run.
 [[goal]]
 figure = "cells_added"
-max    = 1376
+max    = 1412
 
 [[goal]]
 figure = "cells_removed"
-max    = 1376
+max    = 1412
 
 [[goal]]
 figure = "cells_resized"
-max    = 1376
+max    = 1412
 
 # The same limit on the sum, against the frozen count that this run sees: the
 # placed cells less those added, plus those removed and the five SRAMs.

@@ -18,9 +18,10 @@ proc violation_nets {report} {
     set text [read $source]
     close $source
     set nets {}
+    # Names keep their escapes, as the database holds them.
     foreach {match sources} [regexp -all -inline -line {^\s*srcs: (.*)$} $text] {
-        foreach item $sources {
-            if {[regexp {^net:(.*)$} $item -> name] && $name ni {VDD VSS}} {
+        foreach {item name} [regexp -all -inline {net:(\S+)} $sources] {
+            if {$name ni {VDD VSS}} {
                 dict set nets $name 1
             }
         }

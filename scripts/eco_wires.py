@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# eco_wires.py : nets whose routing the late change altered
+# eco_wires.py : nets whose routing an ECO altered
 # ============================================================================
 """Compare the NETS sections of the frozen and the ECO lane's final DEF.
 
@@ -8,6 +8,7 @@ Prints the count of frozen nets whose routing differs, the nets added and
 removed, and the names of the changed nets with --list.
 """
 
+import re
 import sys
 
 
@@ -30,6 +31,34 @@ def routed_nets(path):
     return nets
 
 
+# Wire segments and vias of one net's routing, by layer. A statement runs
+# on the layer that follows ROUTED or NEW, and a via such as VIA45_... or
+# VIA12... sits on the cut layer of its first digit (V4, V1).
+def shapes_by_layer(routing):
+    shapes = {}
+    for statement in re.split(r"\+ ROUTED|\bNEW\b", routing):
+        words = statement.split()
+        if not words:
+            continue
+        layer = words[0]
+        points = re.findall(r"\(([^)]*)\)", statement)
+        shapes.setdefault(layer, set()).add(" ".join(" ".join(point.split()) for point in points))
+        for via in re.findall(r"\b(VIA(\d)\d\w*)", statement):
+            shapes.setdefault("V" + via[1], set()).add(statement.strip())
+    return shapes
+
+
+def changed_layers(frozen, eco, names):
+    layers = set()
+    for name in names:
+        old = shapes_by_layer(frozen.get(name, ""))
+        new = shapes_by_layer(eco.get(name, ""))
+        for layer in set(old) | set(new):
+            if old.get(layer) != new.get(layer):
+                layers.add(layer)
+    return sorted(layers)
+
+
 def main(arguments):
     listing = "--list" in arguments
     paths = [argument for argument in arguments if argument != "--list"]
@@ -42,6 +71,8 @@ def main(arguments):
     print("rerouted      %6d  (frozen nets whose routing differs)" % len(changed))
     print("added         %6d" % len(set(eco) - set(frozen)))
     print("removed       %6d" % len(set(frozen) - set(eco)))
+    touched = changed + sorted(set(eco) ^ set(frozen))
+    print("layers        %s  (wires or vias differ)" % " ".join(changed_layers(frozen, eco, touched)))
     if listing:
         for name in changed:
             print(name)

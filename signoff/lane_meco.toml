@@ -52,8 +52,10 @@ reason = "the lane's clock gates take their test enable from scan_en, so test_mo
 # Late change's lane
 # ----------------------------------------------------------------------------
 
-# The layers that the change may rewire are settled by its layout stage.
+# The layers on which the change's 74 nets were routed again (a trial of the
+# stage on L10e: scripts/eco_wires.py found wires or vias changed on M1 to
+# M5 and V1 to V4, on those nets alone). M6 and V5 stand.
 [frozen]
 start  = "$base/6_final.odb"
-layers = ["M1", "M2", "M3", "V1", "V2"]
+layers = ["M1", "M2", "M3", "M4", "M5", "V1", "V2", "V3", "V4"]
 reason = "a metal-only change on the late change's routed lane, in which spare cells are connected and wires changed while every cell keeps its place"

@@ -1,18 +1,18 @@
 name,figure,value
 lane,bench_cycles,92883
 lane,bench_cycles_per_tile,1024
-lane,cell_area_um2,6745.66
+lane,cell_area_um2,6883.48
 lane,core_area_um2,18478.1
 lane,die_area_um2,19105.6
 lane,excepted_endpoints,0
 lane,exceptions,4
-lane,hold_slack_ns,0.001579
+lane,hold_slack_ns,0.003487
 lane,period_ns,1.25
-lane,power_mw,31.4514
-lane,setup_slack_ns,0.040022
+lane,power_mw,31.6538
+lane,setup_slack_ns,0.033164
 lane,synth_cells,43482
 lane,timed_endpoints,33694
-lane,wire_length_um,190671
+lane,wire_length_um,192471
 lane_eco,bench_cycles,92883
 lane_eco,bench_cycles_per_tile,1024
 lane_eco,cell_area_um2,6748.73

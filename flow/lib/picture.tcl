@@ -37,6 +37,9 @@ foreach inst [$block getInsts] {
     if {[regexp $clock_cells $name]} {
         set unit clock
     }
+    if {[string match spare_* $name]} {
+        set unit spare
+    }
     if {[$master getType] eq "CORE_WELLTAP"} {
         set unit tap
     }

@@ -251,13 +251,15 @@ SIGNOFF_RUNS ?= build/signoff
 export LANE_RUN TOP_RUN LANE_ECO_RUN TOP_ECO_RUN
 
 paths-excerpts:
-	@for run in "$$LANE_RUN" "$$TOP_RUN" "$$LANE_ECO_RUN" "$$TOP_ECO_RUN"; do \
-	    [ -n "$$run" ] || { echo "paths-excerpts: name LANE_RUN, TOP_RUN, LANE_ECO_RUN and TOP_ECO_RUN"; exit 1; }; \
+	@for run in "$$LANE_RUN" "$$TOP_RUN" "$$LANE_ECO_RUN" "$$TOP_ECO_RUN" "$$LANE_MECO_RUN" "$$TOP_MECO_RUN"; do \
+	    [ -n "$$run" ] || { echo "paths-excerpts: name LANE_RUN, TOP_RUN, LANE_ECO_RUN, TOP_ECO_RUN, LANE_MECO_RUN and TOP_MECO_RUN"; exit 1; }; \
 	done
 	python3 scripts/paths_excerpt.py --run "$$LANE_RUN" $(SIGNOFF_RUNS)/lane runs/lane_paths.txt
 	python3 scripts/paths_excerpt.py --run "$$TOP_RUN" $(SIGNOFF_RUNS)/top runs/top_paths.txt
 	python3 scripts/paths_excerpt.py --run "$$LANE_ECO_RUN" $(SIGNOFF_RUNS)/lane_eco runs/lane_eco_paths.txt
 	python3 scripts/paths_excerpt.py --run "$$TOP_ECO_RUN" $(SIGNOFF_RUNS)/top_eco runs/top_eco_paths.txt
+	python3 scripts/paths_excerpt.py --run "$$LANE_MECO_RUN" $(SIGNOFF_RUNS)/lane_meco runs/lane_meco_paths.txt
+	python3 scripts/paths_excerpt.py --run "$$TOP_MECO_RUN" $(SIGNOFF_RUNS)/top_meco runs/top_meco_paths.txt
 
 include flow/eco.mk
 include flow/meco.mk

@@ -30,19 +30,19 @@ lane_eco,timed_endpoints,33694
 lane_eco,wire_length_um,192785
 top,bench_cycles,92883
 top,bench_cycles_per_tile,1024
-top,cell_area_um2,3404.58
+top,cell_area_um2,3485.49
 top,core_area_um2,97965.9
 top,die_area_um2,99363.3
 top,excepted_endpoints,336
 top,exceptions,20
-top,hold_slack_ns,0.001117
+top,hold_slack_ns,0.000436
 top,max_delays_ns,1.25
 top,period_ns,1.25
-top,power_mw,140.567
-top,setup_slack_ns,0.091783
+top,power_mw,141.644
+top,setup_slack_ns,0.037363
 top,synth_cells,23690
 top,timed_endpoints,14794
-top,wire_length_um,222702
+top,wire_length_um,222550
 top_eco,bench_cycles,92883
 top_eco,bench_cycles_per_tile,1024
 top_eco,cell_area_um2,3404.58

@@ -411,14 +411,17 @@ are. The late change's dead-logic sweep skips them by name.
    Level  Pitch (um)     Band      Clusters  Cells        Area (um2)  Reach
    =====  =============  ========  ========  ===========  ==========  =====
    lane   16.0 x 16.0    core      54        1,134        131.5       15.1
-   top    28.0 x 24.3    spine     TOPCL     TOPCELLS     TOPAREA     \-
+   top    28.0 x 24.3    spine     28        588          68.2        24.8
    =====  =============  ========  ========  ===========  ==========  =====
 
-Area counts the tie cells. In the lane it is 2.03% of the other standard
-cells and adds 0.71 points of utilization at placement. Reach is the
-largest distance in um from a logic cell to the nearest cluster's tie cell.
-The figures come from the place stage of runs L10 and T12
-(build/flow/LEVEL/spares.txt).
+Area counts the tie cells. It is 2.03% of the other standard cells in the
+lane and 2.07% at the top, and adds 0.71 points of the lane's utilization
+at placement (54.84% against 54.12% without them). Reach is the largest
+distance in um from a logic cell to the nearest cluster's tie cell. At the
+top it is set by the few cells west of the spine's first column and in the
+channel between the lanes, since the clusters keep to the spine. The
+figures come from the place stage of runs L10 and T12
+(build/flow/LEVEL/spares.txt) and from scripts/layout_figures.sh on L10.
 
 13 Routing and ECO
 ==================

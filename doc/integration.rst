@@ -11,34 +11,36 @@ Defect detection engine: integration notes
 
 The engine is handed off as two hardened levels. The lane (``dde_lane``) is
 one block, placed four times in the top (``dde_top``) around an east-west
-spine. Both are ASAP7 layouts at 800 MHz with every SRAM, scan chain and
-clock tree in place. The frozen views come from the lane run L9 and the top
-run T11, which was built on L9's views. The late change replaces the lane
-only, and its top is T11's database with the changed lane's views (section
-8).
+spine. Both are ASAP7 layouts at 800 MHz with every SRAM, scan chain,
+clock tree and spare cell in place. Release 1.1 hands off three builds of
+the lane on one top. The frozen views come from the lane run L10 and the
+top run T12, which was built on L10's views. The late change (run L10e) and
+the metal-only change on it (run L10m) replace the lane only, and their top
+is T12's database with the changed lane's views (sections 8 and 9). The
+base that a later metal-only fix starts from is L10m.
 
-Both runs were made with the committed flow. Every lane output and chain
+All runs were made with the committed flow. Every lane output and chain
 end is driven by a ``BUFx12f`` placed beside its pin, and global route at
 both levels repairs timing on a full route and then routes every net again.
 In the top, each ``pclk`` leaf buffer stands at the centre of its pins.
+Both levels carry spare cells in tied clusters (floorplan, section 12),
+which the flow keeps through every later stage.
 
-The sign-off command passes both levels. Its run of L9 ended SIGNOFF PASS
-with 28 checks passed and none open, and the lane's worst output switches
-in 71.3 ps at the slow corner against the 150 ps budget (L9, plain sta on
-sign-off parasitics). A full run of T11 on L9's views ended SIGNOFF PASS
-with 30 checks passed and none open. In it the worst clock pin at the
-typical corner sees 29.3 ps against 60 ps, and no pin exceeds a slew limit
-at any corner. Flat timing across both levels (scripts/flat_timing.sh)
-passes on T11 and L9, with setup +91.8 ps and hold +19.5 ps at the slow
-corner and setup +343.9 ps and hold +1.1 ps at the fast one. Every one of
-the 10 scan chains shifts on T11 and L9 (scripts/scan_shift).
+The sign-off command passes both levels with the release bars. Its run of
+L10 ended SIGNOFF PASS with 29 checks passed and none open (setup +33.2 ps,
+hold +3.5 ps). A run of T12 on L10's views ended SIGNOFF PASS with 29
+checks passed (setup +37.4 ps, hold +0.4 ps). Flat timing across both
+levels (scripts/flat_timing.sh) passes on T12 and L10, with setup +37.4 ps
+and hold +19.6 ps at the slow corner and setup +323.0 ps and hold +0.4 ps
+at the fast one, a latest clock arrival of 510.2 ps and a spread of 59.6
+ps. Every one of the 10 scan chains shifts on T12 and L10
+(scripts/scan_shift). The results of the late change and the metal-only
+change are given in sections 8 and 9.
 
-The late change passes as well. Its lane, run L9f, ended SIGNOFF PASS with
-30 checks passed and none open (setup +38.6 ps, hold +1.5 ps), and T11
-timed on L9f's views and streamed with its layout ended SIGNOFF PASS with
-31 checks. Flat timing and scan shift pass on T11 with L9f too (latest
-clock arrival 510.2 ps, spread 63.9 ps). These runs were made by
-``RELEASE=1 make signoff`` at commit 6b40942.
+The figures of sections 2 to 7 that name L9 or T11 were measured on
+release 1.0 (commit 6b40942). The outlines, pins, port budgets, grids and
+clock structure are the same in release 1.1, and those figures were not
+measured again on L10 and T12 except where a section says so.
 
 2 Lane placement
 ================
@@ -236,11 +238,12 @@ through a tree that the flow plans after global placement
 (flow/lib/scan.tcl), in place of the buffers that timing-driven placement
 put on it. A leaf buffer (``BUFx4_ASAP7_75t_R``) drives at most 16 pins of
 one neighbourhood, and each buffer above (``BUFx8_ASAP7_75t_R``) at most 8
-buffers, each placed at the centre of its loads. In L9 the flow built 584
-buffers in three levels (512, 64 and 8). In the clock tree stage four of
-them were taken out and others resized, so the final lane holds 580 (510,
-62 and 8), and its largest fanouts are 23 loads in the middle level and 30
-in the top one. Once the clock tree is built, the
+buffers, each placed at the centre of its loads. The flow builds 584
+buffers in three levels (512, 64 and 8). In L9 the tree stage's repair took
+four of them out and left two buffers at 23 and 30 loads. From L10 the
+tree's nets are held by dont_touch, and the tree stage and the floorplan
+check hold every buffer to the plan's fanout (L10: 584 buffers, none over).
+Once the clock tree is built, the
 chains are stitched again leaf by leaf (flow/lib/cts.tcl), so that a chain
 passes from one clock leaf to another only at the end of a leaf and its
 shift paths seldom see the skew between leaves.

@@ -15,19 +15,19 @@ lane,timed_endpoints,33694
 lane,wire_length_um,192471
 lane_eco,bench_cycles,92883
 lane_eco,bench_cycles_per_tile,1024
-lane_eco,cell_area_um2,6748.73
+lane_eco,cell_area_um2,6886.48
 lane_eco,core_area_um2,18478.1
 lane_eco,die_area_um2,19105.6
-lane_eco,eco_share_pct,0.396566
+lane_eco,eco_share_pct,0.384362
 lane_eco,excepted_endpoints,0
 lane_eco,exceptions,4
-lane_eco,hold_slack_ns,0.001528
+lane_eco,hold_slack_ns,0.003487
 lane_eco,period_ns,1.25
-lane_eco,power_mw,31.4866
-lane_eco,setup_slack_ns,0.038564
+lane_eco,power_mw,31.689
+lane_eco,setup_slack_ns,0.03299
 lane_eco,synth_cells,43351
 lane_eco,timed_endpoints,33694
-lane_eco,wire_length_um,192785
+lane_eco,wire_length_um,194648
 top,bench_cycles,92883
 top,bench_cycles_per_tile,1024
 top,cell_area_um2,3485.49

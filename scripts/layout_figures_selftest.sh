@@ -22,6 +22,15 @@ set change $::env(CHANGE)
 read_db $::env(SOURCE_DB)
 set block [ord::get_db_block]
 
+# Spare cells and the scan-enable nets are held by dont_touch, which bars
+# the changes below.
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
+
 switch -- $change {
     lane_slvt {
         # Every second logic cell on its SLVT twin
@@ -50,7 +59,7 @@ switch -- $change {
     lane_wide - lane_dense - lane_squat {
         # Die and core grown by 15% or shrunk by 2% both ways, or reshaped
         # at equal area
-        set scale [dict get {lane_wide {1.15 1.15} lane_dense {0.98 0.98} lane_squat {0.9 1.1}} $change]
+        set scale [dict get {lane_wide {1.15 1.15} lane_dense {0.98 0.98} lane_squat {0.9 1.1111}} $change]
         foreach {get put} {getDieArea setDieArea getCoreArea setCoreArea} {
             set box [$block $get]
             $block $put [odb::Rect x [$box xMin] [$box yMin] \

@@ -180,6 +180,8 @@ class Netlist:
 
     def successor(self, flop):
         for name in self.instances_matching(SCAN_FLOP):
+            if SPARE.match(name):
+                continue
             kind, where, _ = self.trace(self.net(name, "SI"))
             if kind == "flop" and where == flop:
                 return name

@@ -82,6 +82,14 @@ Hold and DRC figures of the routed runs stand in their records in section
    L9f    late change on L9, clock      final      48,390  10,331.6     +41.0      +41.0 / 0   lane_eco and top_eco PASS
           nets with a non-default                                                              (release), section 2.2
           rule routed again
+   L10    L9 with spare cells, the      final      49,549  10,466.4     +34.4      +34.4 / 0   lane PASS (release), section 2.13
+          scan-enable nets held, no
+          rule on the tree
+   T12    top on L10 with spare cells   final      27,044  81,371.2     +37.4      -37.7 /     top PASS (release), section 2.13
+                                                                                   -2,437
+   L10e   late change on L10, second    final      49,586  10,469.4     +34.4      +34.4 / 0   section 2.13
+          route session
+   L10m   metal-only change on L10e     final      49,586  10,469.4     +34.4      +34.4 / 0   section 2.13
    =====  ============================  =========  ======  ===========  =========  ==========  =====================================
 
 Areas of the lane runs are standard-cell area; the top's include the lanes'

@@ -28,6 +28,20 @@ lane_eco,setup_slack_ns,0.03299
 lane_eco,synth_cells,43351
 lane_eco,timed_endpoints,33694
 lane_eco,wire_length_um,194648
+lane_meco,bench_cycles,92883
+lane_meco,bench_cycles_per_tile,1024
+lane_meco,cell_area_um2,6886.48
+lane_meco,core_area_um2,18478.1
+lane_meco,die_area_um2,19105.6
+lane_meco,excepted_endpoints,0
+lane_meco,exceptions,4
+lane_meco,hold_slack_ns,0.003487
+lane_meco,period_ns,1.25
+lane_meco,power_mw,31.6893
+lane_meco,setup_slack_ns,0.034644
+lane_meco,synth_cells,43564
+lane_meco,timed_endpoints,33694
+lane_meco,wire_length_um,195050
 top,bench_cycles,92883
 top,bench_cycles_per_tile,1024
 top,cell_area_um2,3485.49
@@ -45,16 +59,16 @@ top,timed_endpoints,14794
 top,wire_length_um,222550
 top_eco,bench_cycles,92883
 top_eco,bench_cycles_per_tile,1024
-top_eco,cell_area_um2,3404.58
+top_eco,cell_area_um2,3485.49
 top_eco,core_area_um2,97965.9
 top_eco,die_area_um2,99363.3
 top_eco,excepted_endpoints,336
 top_eco,exceptions,20
-top_eco,hold_slack_ns,0.001117
+top_eco,hold_slack_ns,0.000436
 top_eco,max_delays_ns,1.25
 top_eco,period_ns,1.25
-top_eco,power_mw,140.693
-top_eco,setup_slack_ns,0.091783
+top_eco,power_mw,15.0144
+top_eco,setup_slack_ns,0.037363
 top_eco,synth_cells,23690
 top_eco,timed_endpoints,14794
-top_eco,wire_length_um,222702
+top_eco,wire_length_um,222550

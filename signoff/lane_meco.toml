@@ -52,10 +52,10 @@ reason = "the lane's clock gates take their test enable from scan_en, so test_mo
 # Late change's lane
 # ----------------------------------------------------------------------------
 
-# The layers on which the change's 74 nets were routed again (a trial of the
-# stage on L10e: scripts/eco_wires.py found wires or vias changed on M1 to
-# M5 and V1 to V4, on those nets alone). M6 and V5 stand.
+# The layers whose wires, vias and fill must stand. The change routed its
+# 74 nets again on M1 to M5 and V1 to V4 (scripts/eco_wires.py on L10m), so
+# M6 and V5 are the lane's layers that it leaves as they are.
 [frozen]
 start  = "$base/6_final.odb"
-layers = ["M1", "M2", "M3", "M4", "M5", "V1", "V2", "V3", "V4"]
+layers = ["M6", "V5"]
 reason = "a metal-only change on the late change's routed lane, in which spare cells are connected and wires changed while every cell keeps its place"

@@ -72,3 +72,18 @@ top_eco,setup_slack_ns,0.037363
 top_eco,synth_cells,23690
 top_eco,timed_endpoints,14794
 top_eco,wire_length_um,222550
+top_meco,bench_cycles,92883
+top_meco,bench_cycles_per_tile,1024
+top_meco,cell_area_um2,3485.49
+top_meco,core_area_um2,97965.9
+top_meco,die_area_um2,99363.3
+top_meco,excepted_endpoints,336
+top_meco,exceptions,20
+top_meco,hold_slack_ns,0.000436
+top_meco,max_delays_ns,1.25
+top_meco,period_ns,1.25
+top_meco,power_mw,15.0144
+top_meco,setup_slack_ns,0.037363
+top_meco,synth_cells,23690
+top_meco,timed_endpoints,14794
+top_meco,wire_length_um,222550

@@ -362,3 +362,47 @@ top's line for line, and all 12 constraint checks passed. The ECO views of
 L9f and T11 were made by ``RELEASE=1 make signoff`` at commit 6b40942,
 in which both levels of the late change passed sign-off. All 12 constraint checks
 passed on them in that run.
+
+In release 1.1 the late change's views come from L10e and T12. The late
+change's lane L10e passed sign-off with the release bars (30 checks, setup
++33.0 ps, hold +3.5 ps), and ``make handoff-eco`` wrote its views with all
+12 constraint checks of each level passing. Flat timing passes on T12 with
+L10e (setup +37.4 ps, hold +0.4 ps at the fast corner, latest arrival 511.0
+ps, spread 60.3 ps), and every scan chain shifts.
+
+9 Views after the metal-only change
+===================================
+
+``make handoff-meco`` writes build/handoff/meco/lane and
+build/handoff/meco/top in the same way from the metal-only build
+(``HANDOFF_MECO_LANE``, build/meco/flow/lane, run L10m). This is the
+release's lane for a design that takes the inclusive threshold
+(specification, section 12). Against the late change's views, an
+integrator receives the following.
+
+.. table:: What the metal-only change alters in the hand-off
+
+   ===========================  ================================================
+   View                         Change against the late change's (L10e)
+   ===========================  ================================================
+   GDS                          wires and vias of 74 nets on M1 to M5 and V1 to
+                                V4. Cells, fill, M6 and V5 are unchanged
+   Netlists                     17 spare cells connected (14 inverters, 3
+                                NOR2), one pin of an AO21 tied to a spare tie
+                                cell, 74 pins of the peak test moved between
+                                the score and threshold registers
+   LEF                          unchanged: outline, pins, obstructions and
+                                supply pins are those of L10e
+   Liberty, SPEF                written again, since the touched nets' loads and
+                                wires changed
+   Constraints, port budgets    unchanged
+   Top                          T12's database, timed on L10m's views and
+                                streamed with L10m's layout
+   ===========================  ================================================
+
+Because the outline, pins and supply pins stand, the top's routing and
+grid stand too, and only the lane's own layout inside the top's GDS changes. L10m
+passed sign-off with the release bars (30 checks, setup +34.6 ps, hold
++3.5 ps) against L10e's routed database as its frozen start, with
+placement and every base layer unchanged and M6 and V5 held. Flat timing
+and scan shift pass on T12 with L10m as well.

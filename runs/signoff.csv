@@ -67,7 +67,7 @@ top_eco,exceptions,20
 top_eco,hold_slack_ns,0.000436
 top_eco,max_delays_ns,1.25
 top_eco,period_ns,1.25
-top_eco,power_mw,15.0144
+top_eco,power_mw,141.77
 top_eco,setup_slack_ns,0.037363
 top_eco,synth_cells,23690
 top_eco,timed_endpoints,14794
@@ -82,7 +82,7 @@ top_meco,exceptions,20
 top_meco,hold_slack_ns,0.000436
 top_meco,max_delays_ns,1.25
 top_meco,period_ns,1.25
-top_meco,power_mw,15.0144
+top_meco,power_mw,141.771
 top_meco,setup_slack_ns,0.037363
 top_meco,synth_cells,23690
 top_meco,timed_endpoints,14794

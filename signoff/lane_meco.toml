@@ -52,10 +52,40 @@ reason = "the lane's clock gates take their test enable from scan_en, so test_mo
 # Late change's lane
 # ----------------------------------------------------------------------------
 
-# The layers whose wires, vias and fill must stand. The change routed its
-# 74 nets again on M1 to M5 and V1 to V4 (scripts/eco_wires.py on L10m), so
-# M6 and V5 are the lane's layers that it leaves as they are.
+# The layers whose wires, vias and fill must stand. The change routes its
+# 74 nets again on M1 to M4 and V1 to V3 (flow/lane/meco.tcl closes M5 and
+# M6 to its global route; scripts/eco_wires.py lists the layers changed),
+# so V4, M5, V5 and M6 are the lane's layers that it leaves as they are.
 [frozen]
 start  = "$base/6_final.odb"
-layers = ["M6", "V5"]
+layers = ["V4", "M5", "V5", "M6"]
 reason = "a metal-only change on the late change's routed lane, in which spare cells are connected and wires changed while every cell keeps its place"
+
+# ----------------------------------------------------------------------------
+# Mutants of the changed comparison
+# ----------------------------------------------------------------------------
+
+# The mutant draw picks expressions by their text and draws none in the
+# changed comparison. These faults are the mutants that the draw makes of a
+# comparison, its result inverted and stuck at 0 and at 1, and the strict
+# comparison of release 1.0. tests/faults/meco_compare.sh plants each in
+# the changed copy of the RTL, and the bench must fail on it.
+[[fault]]
+name  = "meco_compare_inverted"
+build = "bash tests/faults/meco_compare.sh inverted"
+fails = "bench"
+
+[[fault]]
+name  = "meco_compare_stuck0"
+build = "bash tests/faults/meco_compare.sh stuck0"
+fails = "bench"
+
+[[fault]]
+name  = "meco_compare_stuck1"
+build = "bash tests/faults/meco_compare.sh stuck1"
+fails = "bench"
+
+[[fault]]
+name  = "meco_compare_strict"
+build = "bash tests/faults/meco_compare.sh strict"
+fails = "bench"

@@ -22,6 +22,19 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The change is routed on M2 to M4, so that M5, M6 and the vias between
+# them and M4 stand and their masks are not made again. The global route
+# gets no capacity on M5 and M6, so that the guides of the touched nets lie
+# below them, and the detailed route follows the guides. The layer range
+# itself cannot be lowered: the global router refuses a top layer under the
+# SRAM pins on M4 (GRT-0029), and the detailed router one under the routed
+# nets (DRT-0415). Guides on M2 and M3 alone still changed M4 and M5 in a
+# trial (runs/README.rst, the metal-only change).
+set closed_layers {M5 M6}
+foreach layer $closed_layers {
+    set_global_routing_layer_adjustment $layer 1.0
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set width 16

@@ -18,7 +18,7 @@ LANE_VIEWS = $(FLOW)/lane/dde_lane.lef \
 .PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-paths lane-picture check check-floorplan-selftest cases \
         lane-cts lane-grt lane-route lane-eco lane-final top-cts top-grt top-route top-eco top-final \
         lane-abstract top-synth top-floorplan top-gpl top-place top-paths top-picture \
-        check-floorplan signoff bumps paths-excerpts FORCE
+        check-floorplan signoff bumps paths-excerpts signoff-excerpts FORCE
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
@@ -260,6 +260,22 @@ paths-excerpts:
 	python3 scripts/paths_excerpt.py --run "$$TOP_ECO_RUN" $(SIGNOFF_RUNS)/top_eco runs/top_eco_paths.txt
 	python3 scripts/paths_excerpt.py --run "$$LANE_MECO_RUN" $(SIGNOFF_RUNS)/lane_meco runs/lane_meco_paths.txt
 	python3 scripts/paths_excerpt.py --run "$$TOP_MECO_RUN" $(SIGNOFF_RUNS)/top_meco runs/top_meco_paths.txt
+
+# Check lines of each level's sign-off run in make signoff into runs/, named
+# as the path excerpts are. STEPS is the folder of make signoff's logs.
+STEPS ?= build/signoff_steps
+export LANE_MECO_RUN TOP_MECO_RUN
+excerpt_command = signoff run signoff/$(1).toml in $(if $(filter 1,$(RELEASE)),RELEASE=1 ,)make signoff
+signoff-excerpts:
+	@for run in "$$LANE_RUN" "$$TOP_RUN" "$$LANE_ECO_RUN" "$$TOP_ECO_RUN" "$$LANE_MECO_RUN" "$$TOP_MECO_RUN"; do \
+	    [ -n "$$run" ] || { echo "signoff-excerpts: name LANE_RUN, TOP_RUN, LANE_ECO_RUN, TOP_ECO_RUN, LANE_MECO_RUN and TOP_MECO_RUN"; exit 1; }; \
+	done
+	python3 scripts/signoff_excerpt.py --run "$$LANE_RUN" --command "$(call excerpt_command,lane)" $(STEPS)/signoff_lane.txt runs/signoff_lane.txt
+	python3 scripts/signoff_excerpt.py --run "$$TOP_RUN" --command "$(call excerpt_command,top)" $(STEPS)/signoff_top.txt runs/signoff_top.txt
+	python3 scripts/signoff_excerpt.py --run "$$LANE_ECO_RUN" --command "$(call excerpt_command,lane_eco)" $(STEPS)/signoff_lane_eco.txt runs/signoff_lane_eco.txt
+	python3 scripts/signoff_excerpt.py --run "$$TOP_ECO_RUN" --command "$(call excerpt_command,top_eco)" $(STEPS)/signoff_top_eco.txt runs/signoff_top_eco.txt
+	python3 scripts/signoff_excerpt.py --run "$$LANE_MECO_RUN" --command "$(call excerpt_command,lane_meco)" $(STEPS)/signoff_lane_meco.txt runs/signoff_lane_meco.txt
+	python3 scripts/signoff_excerpt.py --run "$$TOP_MECO_RUN" --command "$(call excerpt_command,top_meco)" $(STEPS)/signoff_top_meco.txt runs/signoff_top_meco.txt
 
 include flow/eco.mk
 include flow/meco.mk

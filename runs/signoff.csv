@@ -38,10 +38,10 @@ lane_meco,exceptions,4
 lane_meco,hold_slack_ns,0.003487
 lane_meco,period_ns,1.25
 lane_meco,power_mw,31.6893
-lane_meco,setup_slack_ns,0.034644
+lane_meco,setup_slack_ns,0.03479
 lane_meco,synth_cells,43564
 lane_meco,timed_endpoints,33694
-lane_meco,wire_length_um,195050
+lane_meco,wire_length_um,195072
 top,bench_cycles,92883
 top,bench_cycles_per_tile,1024
 top,cell_area_um2,3485.49

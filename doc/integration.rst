@@ -15,9 +15,9 @@ spine. Both are ASAP7 layouts at 800 MHz with every SRAM, scan chain,
 clock tree and spare cell in place. Release 1.1 hands off three builds of
 the lane on one top. The frozen views come from the lane run L10 and the
 top run T12, which was built on L10's views. The late change (run L10e) and
-the metal-only change on it (run L10m) replace the lane only, and their top
+the metal-only change on it (run L10m2) replace the lane only, and their top
 is T12's database with the changed lane's views (sections 8 and 9). The
-base that a later metal-only fix starts from is L10m.
+base that a later metal-only fix starts from is L10m2.
 
 All runs were made with the committed flow. Every lane output and chain
 end is driven by a ``BUFx12f`` placed beside its pin, and global route at
@@ -375,7 +375,7 @@ ps, spread 60.3 ps), and every scan chain shifts.
 
 ``make handoff-meco`` writes build/handoff/meco/lane and
 build/handoff/meco/top in the same way from the metal-only build
-(``HANDOFF_MECO_LANE``, build/meco/flow/lane, run L10m). This is the
+(``HANDOFF_MECO_LANE``, build/meco/flow/lane, run L10m2). This is the
 release's lane for a design that takes the inclusive threshold
 (specification, section 12). Against the late change's views, an
 integrator receives the following.
@@ -385,8 +385,9 @@ integrator receives the following.
    ===========================  ================================================
    View                         Change against the late change's (L10e)
    ===========================  ================================================
-   GDS                          wires and vias of 74 nets on M1 to M5 and V1 to
-                                V4. Cells, fill, M6 and V5 are unchanged
+   GDS                          wires and vias of 74 nets on M1 to M4 and V1 to
+                                V3. Cells, fill, V4, M5, V5 and M6 are
+                                unchanged
    Netlists                     17 spare cells connected (14 inverters, 3
                                 NOR2), one pin of an AO21 tied to a spare tie
                                 cell, 74 pins of the peak test moved between
@@ -396,13 +397,15 @@ integrator receives the following.
    Liberty, SPEF                written again, since the touched nets' loads and
                                 wires changed
    Constraints, port budgets    unchanged
-   Top                          T12's database, timed on L10m's views and
-                                streamed with L10m's layout
+   Top                          T12's database, timed on L10m2's views and
+                                streamed with L10m2's layout
    ===========================  ================================================
 
 Because the outline, pins and supply pins stand, the top's routing and
-grid stand too, and only the lane's own layout inside the top's GDS changes. L10m
-passed sign-off with the release bars (30 checks, setup +34.6 ps, hold
-+3.5 ps) against L10e's routed database as its frozen start, with
-placement and every base layer unchanged and M6 and V5 held. Flat timing
-and scan shift pass on T12 with L10m as well.
+grid stand too, and only the lane's own layout inside the top's GDS
+changes. L10m2 passed sign-off with the release bars (31 checks, setup
++34.8 ps, hold +3.5 ps) against L10e's routed database as its frozen
+start, with placement and every base layer unchanged and V4, M5, V5 and
+M6 held, so that a fab remakes the masks of M1 to M4 and V1 to V3 only.
+Flat timing and scan shift pass on T12 with L10m2 as well (runs/README.rst,
+section 2.14).

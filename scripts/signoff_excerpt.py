@@ -36,7 +36,10 @@ def excerpt(lines, build_real):
     # The lock check names the folder of the locked files outside the
     # project; such lines are left out of a project file.
     kept = [line for line in kept if "/lock" not in line]
-    return [line.replace(build_real, "build/") for line in kept]
+    # The build folder is a link: its real path, absolute or relative to a
+    # folder inside the project, is written as build/.
+    real = re.compile(r"(?:(?:\.\./)+|/)" + re.escape(build_real.lstrip("/")))
+    return [real.sub("build/", line) for line in kept]
 
 
 def main(argv):

@@ -31,9 +31,13 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM has a typical view only, so its derate is doubled.
+# The SRAM has a typical view only, so its derate is doubled: on its delays,
+# and on its setup and hold checks in the pessimistic direction of each (a
+# hold check is an early check, so its factor is above 1).
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram_256x64]
 
 # ----------------------------------------------------------------------------
 # Drivers and loads

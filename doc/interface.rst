@@ -58,7 +58,8 @@ pixel of a stack's frame 0 and low otherwise. It is ignored when
 
 The engine starts a stack only at a pixel that carries ``tap_first`` while
 ``CTRL.ENABLE`` is 1 and no stack is in progress. Pixels that arrive while no
-stack is in progress are discarded. This is the case after either reset of
+stack is in progress are discarded, and no ``SATURATED`` register counts
+them. This is the case after either reset of
 the core and after ``ENABLE`` is set, so the engine always resumes at a
 stack's frame 0.
 
@@ -101,8 +102,9 @@ bits read 0 and ignore writes. An address not in the table completes with
    0x018    ``FF_ADDR``       RW    0x0000_0000   [7:0] word, [11:8] lane mask
    0x01C    ``FF_DATA_LO``    RW    0x0000_0000   [31:0] bits 31:0 of the table word
    0x020    ``FF_DATA_HI``    WO    \-            [31:0] bits 63:32; the write starts the table write
-   0x024    ``STATUS``        RO    0x0000_0002   [0] stack in progress, [1] queue empty,
-                                                  [2] trailer pending
+   0x024    ``STATUS``        RO    0x0000_0002   [0] stack in progress, [1] no word in the queue,
+                                                  its output register or on its way into them,
+                                                  [2] a trailer waits in the holding register
    0x028    ``QUEUE_LEVEL``   RO    0x0000_0000   [9:0] words admitted and not yet sent
    0x02C    ``STACKS``        RC    0x0000_0000   [15:0] trailers written
    0x030    ``SINGULAR``      RC    0x0000_0000   [15:0] singular registrations
@@ -116,7 +118,7 @@ bits read 0 and ignore writes. An address not in the table completes with
 
 An access that completes with ``apb_pslverr`` = 1 returns ``apb_prdata`` =
 0. RC registers are counters that stop at 0xFFFF. A write of any value clears
-them. A write to an RO register, or a read of ``FF_DATA_HI``, completes
+them. A read does not clear them. A write to an RO register, or a read of ``FF_DATA_HI``, completes
 without error and has no effect (the read returns 0).
 
 2.1 Flat-field table
@@ -197,15 +199,15 @@ only. Lane 0 also reports columns 0 and 1, and lane 3 columns 30 and 31.
 3.3 Full queue
 --------------
 
-The queue holds 512 words. A candidate is written while fewer than 511
+The queue holds 512 words, the output register included. A candidate is written while fewer than 511
 entries are used; otherwise it is dropped and counted in the trailer and in
 ``DROPPED``. The last entry is reserved for trailers. A trailer that finds
 the queue full waits in a holding register. While it waits, every candidate
 is dropped, and a further trailer is merged into the waiting one: its
 ``first`` field keeps the oldest stack, ``last`` and ``frames`` take the
 newest, and the counts add. A receiver can so always find every stack
-boundary, and the identifier range tells it which stacks a merged trailer
-closes.
+boundary, and while a merged trailer closes at most 256 stacks, its
+identifier range tells which.
 
 4 Resets
 ========
@@ -217,13 +219,17 @@ closes.
    =============  =====================================================  ===========
    ``rst_n``      Every core register, every lane and the core half of   8 clk
                   the APB crossing return to reset. The queue empties,
-                  ``cand_valid`` falls, and the stack in progress is
-                  lost. Registers in section 2 take their reset values.
-                  SRAM contents, the flat-field table included, are
-                  kept.
+                  ``cand_valid`` falls by the second clk edge after the
+                  assertion, and the stack in progress is lost. A word
+                  taken before then is valid. Registers in section 2
+                  take their reset values. SRAM contents, the
+                  flat-field table included, are kept.
    ``presetn``    The APB half of the crossing returns to reset.         2 pclk
-                  ``apb_pready`` and ``apb_pslverr`` are 0 while it is
-                  asserted. Core registers and traffic are unaffected.
+                  ``apb_pready`` and ``apb_pslverr`` are 0 from the
+                  first pclk edge after the assertion until the
+                  release. An access that completes at that edge
+                  completes as it would without the reset. Core
+                  registers and traffic are unaffected.
    both           Both of the above.                                     both
    =============  =====================================================  ===========
 
@@ -244,11 +250,17 @@ reset, so they are stable for as long as the core can sample them.
 * ``rst_n`` alone during an access: after its reset the core half answers a
   request that it did not see start with an error, and performs nothing. The
   APB half also completes with ``apb_pslverr`` = 1 every access whose
-  request was raised before or during a core reset that it sees. A write
-  that the core had finished before the reset may stand, though the access
-  reports an error.
+  request was raised before or during a core reset that it sees. An access
+  that ends with ``apb_pslverr`` = 1 performs nothing, except a write that
+  the core had finished before the reset, which may stand.
 * An access in the first cycle after either reset ends is carried out
   normally.
+
+The APB half sees a core reset three pclk cycles and one clk cycle after
+``rst_n`` is asserted. An access that completes after that and whose setup
+phase comes before the reset's last two pclk cycles ends with
+``apb_pslverr`` = 1. One whose setup phase lies in those two cycles may end
+either way.
 
 5 Lane ports
 ============
@@ -334,7 +346,8 @@ address or resource.
                                          next-but-one frame is writing is read only in rows
                                          that the writes have not reached.
    APB access and core traffic           Register writes take effect between two core
-                                         cycles. A stack in progress keeps its snapshot.
+                                         cycles, before the access completes. A stack in
+                                         progress keeps its snapshot.
    configuration written in mid-stack    Applies from the next stack (section 2.2).
    ``stat_clear`` and a count            The clear wins; the count of that cycle is lost.
    counter clear and increment           The clear wins.

@@ -51,7 +51,10 @@ registers and stream formats are given in the interface specification
 
 Setup uncertainty is 40 ps and hold uncertainty 10 ps on every clock in
 every mode. On-chip variation is a 5% derate, early and late, on cells and
-nets, and 10% on the SRAM, which has a typical view only.
+nets, and 10% on the SRAM, which has a typical view only. The SRAM's 10%
+applies to its delays and to its setup and hold checks, each made larger.
+Figures of paths that start or end at an SRAM pin are estimates, because
+they rest on that typical view.
 
 ``rst_n`` is asserted asynchronously at the top and released through a
 two-stage synchronizer. The top sends it to every lane through one register,
@@ -310,9 +313,12 @@ along the spine to the centre, where the lanes' clock pins and the spine's
 tree branch, and the spine's tree is delayed by the lanes' own insertion.
 The trunk is routed on the clock layers, M4 to M7. Insertion delay is
 limited to 600 ps to every flop and macro pin, with the latest arrival
-planned at 450 ps, and skew to 100 ps across the flat core domain. A pin's
-arrival is taken at the slow corner, midway between its early and late
-derated arrivals. SRAM clock pins hang on the register tree. Port budgets
+planned at 450 ps, and skew to 100 ps across the flat core domain, both at
+the slow corner. Insertion delay is a pin's late derated arrival. Skew is
+the latest late arrival less the earliest early arrival, less the
+common-path pessimism of those two pins (late less early arrival at the
+last clock pin that both paths share). SRAM clock pins hang on the register
+tree. Port budgets
 count from the mean clock arrival at the registers. The derivations of the
 outlines, pins and port budgets are in the floorplan notes (doc/floorplan.rst).
 

@@ -38,6 +38,12 @@ PCLK_TO_CLK = 8
 # apb_pslverr = 1 and apb_prdata = 0 before the reset ends.
 REFUSED_READ = 7
 
+# Event kinds of a core reset placed against the setup edge of the next
+# access, a write, and of the read that judges that write's outcome. Both
+# come after the drain. The model resets at once and leaves the write out.
+TIMED_RESET = 8
+OUTCOME_READ = 9
+
 # ----------------------------------------------------------------------------
 # Register map
 # ----------------------------------------------------------------------------
@@ -608,6 +614,10 @@ class Engine:
         busy = 0
         core_reset = None
         for index, (kind, line, address, data) in enumerate(events):
+            if kind in (TIMED_RESET, OUTCOME_READ) and line != LINE_AFTER_DRAIN:
+                raise ModelError("event of kind %d at line %d comes before the drain" % (kind, line))
+            if kind == TIMED_RESET and (index + 1 >= len(events) or events[index + 1][0] != 1):
+                raise ModelError("timed reset at event %d is not followed by a write" % index)
             if line == 0 or line == LINE_AFTER_DRAIN:
                 if kind == REFUSED_READ:
                     raise ModelError("refused read at line %d lies outside a core reset" % line)
@@ -654,18 +664,24 @@ class Engine:
         position = 0
         reset_until = -1
 
+        skip_write = False
+
         def apply(index, kind, line, address, data):
-            nonlocal reset_until
+            nonlocal reset_until, skip_write
             if kind == 1:
-                if line < reset_until:
+                if line < reset_until or skip_write:
+                    skip_write = False
                     return
                 if address in SNAPSHOT_REGISTERS and self.registers[address] == data & REGISTER_MASK[address]:
                     self.snapshot_windows.pop(index, None)
                 if address == FF_DATA_HI and not self.table_write_changes(data):
                     self.table_windows.pop(index, None)
                 self.write(address, data)
-            elif kind == 2:
+            elif kind in (2, OUTCOME_READ):
                 reads.append(self.read(address))
+            elif kind == TIMED_RESET:
+                self.core_reset()
+                skip_write = True
             elif kind in (3, 5):
                 # A core reset marked with address 1 may meet the output of
                 # stacks that ended shortly before it, which are then lost.

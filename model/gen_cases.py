@@ -21,6 +21,8 @@ DETECT_COEF = [-1, -1, -1, -1, 8, -1, -1, -1, -1]
 CROSS_COEF = [0, -1, 0, -1, 4, -1, 0, -1, 0]
 DETECT_THRESHOLD = 150
 
+CLK_NS = 1.25
+
 STACK1_COUNT = 136
 LONG_RESET = 300
 SAME_START = 64
@@ -160,6 +162,21 @@ class Case:
     def refused_read(self, address, line):
         self.events.append([model.REFUSED_READ, line, address, 0])
 
+    def timed_write(self, address, data, assertion_ns, release_ns, either=False):
+        """Write after the drain with rst_n asserted and released at times from its setup edge."""
+        steps = [int(round(100 * value)) for value in (assertion_ns, release_ns)]
+        if not all(-0x8000 <= step < 0x8000 for step in steps) or steps[1] <= steps[0]:
+            raise model.ModelError("%s: timed reset %.2f to %.2f ns cannot be placed"
+                                   % (self.name, assertion_ns, release_ns))
+        if either and data & model.REGISTER_MASK[address] != data:
+            raise model.ModelError("%s: write of %x to 0x%03x would not read back" % (self.name, data, address))
+        self.events.append([model.TIMED_RESET, LINE_AFTER_DRAIN, 1 if either else 0,
+                            ((steps[1] & 0xFFFF) << 16) | (steps[0] & 0xFFFF)])
+        self.write(address, data, LINE_AFTER_DRAIN)
+
+    def outcome_read(self, address):
+        self.events.append([model.OUTCOME_READ, LINE_AFTER_DRAIN, address, None])
+
     def core_reset(self, cycles, line=None, lose=False):
         self.events.append([3, self.line if line is None else line, 1 if lose else 0, cycles])
 
@@ -232,7 +249,7 @@ class Case:
         self.engine = engine
         values = iter(values)
         for event in self.events:
-            if event[0] == 2:
+            if event[0] in (2, model.OUTCOME_READ):
                 event[3] = next(values)
         for record in self.records:
             if record["free"] or record.get("lost") or not exact:
@@ -457,7 +474,10 @@ def case_rst_core():
     case.configure(1, line=case.line)
     case.idle(1400)
     case.stack(Scene(case.rng), 1)
-    case.finish(STANDARD_READS + [model.CTRL, model.FRAMES])
+    for address in STANDARD_READS + [model.CTRL, model.FRAMES]:
+        case.read(address)
+    crossing_resets(case)
+    case.finish()
     idents = [model.decode_word(word)["last"] for word in case.expected if word >> 62 == 2]
     if idents != [0, 0, 1, 0]:
         raise model.ModelError("rst_core: stack identifiers %s" % idents)
@@ -484,6 +504,29 @@ def case_rst_apb():
         case.read(model.THRESHOLD, line + offset + 16)
         case.read(model.FRAMES, line + offset + 16)
     return case.finish(STANDARD_READS)
+
+
+def crossing_resets(case):
+    """rst_n alone against the setup edge S of single writes, after the drain."""
+
+    # The points assume the bench's default clock phase, in which a clk edge
+    # follows each pclk edge by 25 ps. The core then acknowledges at
+    # S + 13.8 ns. A reset asserted between S + 17.6 and S + 18.7 ns reaches
+    # the APB half's synchronizer while the acknowledge is still seen, and
+    # one at S + 16.8 ns clears the acknowledge first.
+    for assertion in (16.8, 17.7, 18.2, 18.7):
+        case.timed_write(model.THRESHOLD, 0x1234, assertion, assertion + 100 * CLK_NS)
+        case.outcome_read(model.THRESHOLD)
+
+    # Setup edge inside a reset that ends 6.6 to 8.4 ns after it. Each
+    # register is written back to its reset value, because the model cannot
+    # tell whether the write took effect.
+    for address, data, release in ((model.CTRL, 1, 6.6), (model.THRESHOLD, 0x1234, 7.0),
+                                   (model.CTRL, 1, 7.4), (model.THRESHOLD, 0x0ABC, 8.0),
+                                   (model.CTRL, 1, 8.4)):
+        case.timed_write(address, data, -20.0, release, either=True)
+        case.outcome_read(address)
+        case.write(address, model.REGISTER_RESET[address], LINE_AFTER_DRAIN)
 
 
 def case_rst_both():

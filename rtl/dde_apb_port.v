@@ -68,15 +68,21 @@ module dde_apb_port (
     // Handshake
     // ------------------------------------------------------------------------
 
-    // The synchronized core reset shows the state of two edges ago. It is
-    // trusted only once the request has been up for one edge, so that a
-    // reset which ended before the request rose never fails the access.
+    // The synchronized core reset shows the state sampled two edges ago. It
+    // is trusted only for a sample taken at least one edge after the request
+    // rose: a core that was in reset then sees the request on leaving reset
+    // and refuses it itself, so both halves decide an access alike. A
+    // trusted view of the reset comes before the acknowledge, so that an
+    // access acknowledged just before a core reset that this half sees ends
+    // with an error.
     reg request_settled;
+    reg request_trusted;
 
     always @(posedge pclk) begin
         if (!presetn) begin
             request         <= 1'b0;
             request_settled <= 1'b0;
+            request_trusted <= 1'b0;
             pready          <= 1'b0;
             pslverr         <= 1'b0;
             prdata          <= 32'd0;
@@ -84,18 +90,19 @@ module dde_apb_port (
             pready          <= 1'b0;
             pslverr         <= 1'b0;
             request_settled <= request;
+            request_trusted <= request_settled;
 
             if (access) begin
-                if (request & acknowledge_sync) begin
-                    request <= 1'b0;
-                    pready  <= 1'b1;
-                    pslverr <= response_error;
-                    prdata  <= response_data;
-                end else if (request & (refusal_sync | (request_settled & ~core_running))) begin
+                if (request & ((request_trusted & ~core_running) | refusal_sync)) begin
                     request <= 1'b0;
                     pready  <= 1'b1;
                     pslverr <= 1'b1;
                     prdata  <= 32'd0;
+                end else if (request & acknowledge_sync) begin
+                    request <= 1'b0;
+                    pready  <= 1'b1;
+                    pslverr <= response_error;
+                    prdata  <= response_data;
                 end else if (~request & ~acknowledge_sync & ~refusal_sync) begin
                     request <= 1'b1;
                 end

@@ -312,9 +312,8 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 
 # A pin's insertion delay is its late derated arrival of the rising edge.
-# The spread is taken between the midway points of the early and late
-# arrivals, as the port budgets count them, because the derate on the
-# shared part of the tree moves every pin alike.
+# The skew is the latest late arrival less the earliest early arrival, less
+# the pessimism of the clock path that those two pins share.
 set groups {}
 set other_domain 0
 set unclocked {}
@@ -340,9 +339,8 @@ dict for {name entry} $sinks {
     if {![string is double -strict $late] || ![string is double -strict $early]} {
         stop "$name has no arrival of $core_clock"
     }
-    set arrival [expr {($early + $late) / 2.0}]
     set group [expr {$region eq "top" ? "top" : "lane [string range $region [string length u_lane] end]"}]
-    dict lappend groups "$group [expr {$kind eq "sram" ? "SRAMs" : "flops"}]" [list $arrival $late $name]
+    dict lappend groups "$group [expr {$kind eq "sram" ? "SRAMs" : "flops"}]" [list $early $late $name]
 }
 if {[llength $unclocked]} {
     stop "[llength $unclocked] register clock pins have no clock, first [lindex $unclocked 0]"
@@ -357,44 +355,102 @@ foreach lane $lanes {
     lappend expected "lane $number flops" "lane $number SRAMs"
 }
 
+# ----------------------------------------------------------------------------
+# Common clock path
+# ----------------------------------------------------------------------------
+
+# The clock path of a register pin is the fanin of its net's driver. The
+# trees are built of buffers and clock gates, so a rising edge at a common
+# pin is the rising edge at both registers, and any other cell in the path
+# stops the run.
+proc clock_path {name} {
+    global core_clock rising_flops sram_master
+    set pin [get_pins $name]
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+        stop "the clock net of $name has [llength $drivers] drivers in its own hierarchy"
+    }
+    set path [list $name [get_full_name $drivers]]
+    set root 0
+    foreach one [get_fanin -to $drivers -flat -trace_arcs timing] {
+        set one_name [get_full_name $one]
+        if {[get_ports -quiet $one_name] ne ""} {
+            if {$one_name ne $core_clock} {
+                stop "the clock path of $name reaches port $one_name"
+            }
+            set root 1
+            continue
+        }
+        if {[get_property $one is_hierarchical]} continue
+        set master [get_property [get_cells -of_objects $one] ref_name]
+        if {![regexp {^(BUF|ICG)} $master]} {
+            stop "the clock path of $name passes $master at $one_name"
+        }
+        lappend path $one_name
+    }
+    if {!$root} {
+        stop "the clock path of $name does not reach port $core_clock"
+    }
+    return $path
+}
+
+# ----------------------------------------------------------------------------
+# Arrivals and skew
+# ----------------------------------------------------------------------------
+
 set skew_file [open $report_dir/skew_$corner.rpt w]
 set pin_file  [open $report_dir/arrivals_$corner.txt w]
-puts $skew_file "Clock $core_clock arrivals at the $corner corner in ps (rising edge; midway between early and late, and late)"
+puts $skew_file "Clock $core_clock arrivals at the $corner corner in ps (rising edge, early and late derated)"
 puts $skew_file ""
-puts $skew_file [format "%-14s %6s %8s %8s %8s %8s  %-40s %s" group pins min max mean "max late" earliest latest]
+puts $skew_file [format "%-14s %6s %9s %9s  %-40s %s" group pins "min early" "max late" earliest latest]
 set all {}
 foreach group $expected {
     if {![dict exists $groups $group]} {
         stop "no $group reach clock $core_clock"
     }
-    set sorted [lsort -real -index 0 [dict get $groups $group]]
-    set values [lmap one $sorted {lindex $one 0}]
-    set lates  [lsort -real [lmap one $sorted {lindex $one 1}]]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    puts $skew_file [format "%-14s %6d %8.1f %8.1f %8.1f %8.1f  %-40s %s" $group [llength $values] \
-        [lindex $values 0] [lindex $values end] $mean [lindex $lates end] \
-        [lindex $sorted 0 2] [lindex $sorted end 2]]
-    foreach one $sorted {
+    set members [dict get $groups $group]
+    set by_early [lsort -real -index 0 $members]
+    set by_late  [lsort -real -index 1 $members]
+    puts $skew_file [format "%-14s %6d %9.1f %9.1f  %-40s %s" $group [llength $members] \
+        [lindex $by_early 0 0] [lindex $by_late end 1] [lindex $by_early 0 2] [lindex $by_late end 2]]
+    foreach one $by_early {
         puts $pin_file [format "%8.1f %8.1f  %-14s %s" [lindex $one 0] [lindex $one 1] $group [lindex $one 2]]
         lappend all $one
     }
 }
 close $pin_file
 
-set all [lsort -real -index 0 $all]
-lassign [lindex $all 0] earliest earliest_late earliest_pin
-lassign [lindex $all end] last last_late last_pin
-set spread [expr {$last - $earliest}]
-lassign [lindex [lsort -real -index 1 $all] end] latest_midway latest latest_pin
+lassign [lindex [lsort -real -index 0 $all] 0] earliest earliest_late earliest_pin
+lassign [lindex [lsort -real -index 1 $all] end] latest_early latest latest_pin
+
+# The last common pin is the shared pin that the clock reaches last.
+set latest_path [clock_path $latest_pin]
+set common_pin ""
+set common_late -1.0
+foreach name [clock_path $earliest_pin] {
+    if {$name ni $latest_path} continue
+    set late [get_property [get_pins $name] arrival_max_rise]
+    if {$late > $common_late} {
+        set common_pin  $name
+        set common_late $late
+    }
+}
+if {$common_pin eq ""} {
+    stop "$earliest_pin and $latest_pin share no clock pin below port $core_clock"
+}
+set common_early [get_property [get_pins $common_pin] arrival_min_rise]
+set pessimism [expr {$common_late - $common_early}]
+set skew [expr {$latest - $earliest - $pessimism}]
+
 puts $skew_file ""
-puts $skew_file [format "Earliest  %8.1f  %s" $earliest $earliest_pin]
-puts $skew_file [format "Last      %8.1f  %s" $last $last_pin]
-puts $skew_file [format "Spread    %8.1f" $spread]
+puts $skew_file [format "Earliest  %8.1f  %s (early arrival)" $earliest $earliest_pin]
 puts $skew_file [format "Latest    %8.1f  %s (late arrival)" $latest $latest_pin]
-puts $skew_file [format "Limits    latest %.0f, spread %.0f" $latency_limit $skew_limit]
+puts $skew_file [format "Common    %8.1f  %s (late %.1f, early %.1f)" $pessimism $common_pin $common_late $common_early]
+puts $skew_file [format "Skew      %8.1f  latest less earliest less common pessimism" $skew]
+puts $skew_file [format "Limits    latest %.0f, skew %.0f" $latency_limit $skew_limit]
 puts $skew_file "Pins      [llength $all] on $core_clock, with $other_domain top flops on [join $other_clocks {, }]"
 close $skew_file
 
-set verdict [expr {$latest <= $latency_limit && $spread <= $skew_limit ? "PASS" : "FAIL"}]
-puts [format "RESULT skew %s %s latest %.1f spread %.1f pins %d" $corner $verdict $latest $spread [llength $all]]
+set verdict [expr {$latest <= $latency_limit && $skew <= $skew_limit ? "PASS" : "FAIL"}]
+puts [format "RESULT skew %s %s latest %.1f skew %.1f pins %d" $corner $verdict $latest $skew [llength $all]]
 puts "FLAT DONE $corner"

@@ -20,12 +20,16 @@ module dde_tb;
     localparam logic [63:0] LOST_STACK     = 64'hFFFF_FFFF_FFFF_FFFE;
     localparam int          COUNT_MAX      = 1023;
     localparam logic [3:0]  REFUSED_READ   = 4'd7;
+    localparam logic [3:0]  TIMED_RESET    = 4'd8;
+    localparam logic [3:0]  OUTCOME_READ   = 4'd9;
+    localparam real         TIMED_STEP_NS  = 0.01;
 
     localparam int          START_CLK      = 16;
     localparam int          START_PCLK     = 4;
     localparam int          CORE_RESET_MIN = 8;
     localparam int          APB_RESET_MIN  = 2;
     localparam int          APB_TIMEOUT    = 64;
+    localparam int          TIMED_LEAD     = 4;
     localparam int          DRAIN_IDLE     = 4096;
     localparam int          SETTLE_CYCLES  = 64;
     localparam int          TAIL_CYCLES    = 256;
@@ -129,6 +133,8 @@ module dde_tb;
     int          core_low_edges     = 0;
     int          apb_low_edges      = 0;
     bit          core_reset_between = 1'b0;
+    real         core_reset_from    = 0.0;
+    real         core_reset_until   = 0.0;
     logic [1:0]  ready_mode         = 2'd0;
     logic        hold_valid         = 1'b0;
     logic [63:0] hold_data          = 64'd0;
@@ -288,10 +294,17 @@ module dde_tb;
             line = events[i][63:44];
             if (kind == 4'd0)
                 event_count = i;
-            else if (kind > REFUSED_READ)
+            else if (kind > OUTCOME_READ)
                 fatal($sformatf("events.hex line %0d has kind %0d", i + 1, kind));
             else if (kind == REFUSED_READ && line == LINE_AFTER)
                 fatal($sformatf("events.hex line %0d: a refused read needs a line inside a core reset", i + 1));
+            else if ((kind == TIMED_RESET || kind == OUTCOME_READ) && line != LINE_AFTER)
+                fatal($sformatf("events.hex line %0d: kind %0d is made only after the drain", i + 1, kind));
+            else if (kind == TIMED_RESET && (i + 1 >= EVENT_DEPTH || events[i + 1][67:64] != 4'd1))
+                fatal($sformatf("events.hex line %0d: a timed reset must precede a write", i + 1));
+            else if (kind == TIMED_RESET && $signed(events[i][31:16]) - $signed(events[i][15:0])
+                     < $rtoi(CORE_RESET_MIN * clk_ns / TIMED_STEP_NS))
+                fatal($sformatf("events.hex line %0d: timed reset shorter than %0d clk", i + 1, CORE_RESET_MIN));
             else if (line != LINE_AFTER && line >= stim_count)
                 fatal($sformatf("events.hex line %0d waits for stimulus line %0d of %0d", i + 1, line, stim_count));
         end
@@ -717,15 +730,23 @@ module dde_tb;
         forever begin
             wait (core_reset_request > 0);
             length             = core_reset_request;
+            if (core_reset_from > $realtime)
+                #(core_reset_from - $realtime);
             rst_n              = 1'b0;
             core_resets++;
             core_reset_between = 1'b1;
             close_lost_stack();
             next_ident         = 0;
-            repeat (length) @(posedge clk);
-            #(clk_skew);
+            if (core_reset_until > 0.0) begin
+                #(core_reset_until - $realtime);
+            end else begin
+                repeat (length) @(posedge clk);
+                #(clk_skew);
+            end
             rst_n              = 1'b1;
             core_reset_request = 0;
+            core_reset_from    = 0.0;
+            core_reset_until   = 0.0;
         end
     end
 
@@ -758,6 +779,22 @@ module dde_tb;
             @(posedge pclk);
             #(pclk_skew);
         end
+    endtask
+
+    // Timed reset: the setup phase is sampled at the pclk edge TIMED_LEAD
+    // cycles after the next one, and rst_n is scheduled around that edge
+    // before the setup phase is driven, so that it may start first.
+    task automatic place_timed_reset(input real assertion_offset, input real release_offset);
+        real setup_edge;
+        if (assertion_offset < -TIMED_LEAD * pclk_ns)
+            fatal($sformatf("timed reset at %0.2f ns starts before it can be placed", assertion_offset));
+        @(posedge pclk);
+        setup_edge         = $realtime + TIMED_LEAD * pclk_ns;
+        core_reset_from    = setup_edge + assertion_offset;
+        core_reset_until   = setup_edge + release_offset;
+        core_reset_request = 1;
+        repeat (TIMED_LEAD - 1) @(posedge pclk);
+        #(pclk_skew);
     endtask
 
     task automatic apb_access(input  bit          write,
@@ -846,6 +883,13 @@ module dde_tb;
         bit          overlapped;
         bit          mapped;
         int          core_resets_start;
+        bit          timed          = 1'b0;
+        bit          timed_either   = 1'b0;
+        real         timed_assert   = 0.0;
+        real         timed_release  = 0.0;
+        logic        timed_error    = 1'b0;
+        logic [31:0] timed_data     = 32'd0;
+        logic [31:0] outcome;
 
         wait (reset_done);
         for (int index = 0; index < event_count; index++) begin
@@ -853,7 +897,28 @@ module dde_tb;
             line    = events[index][63:44];
             address = events[index][43:32];
             data    = events[index][31:0];
-            if (kind == 4'd1 || kind == 4'd2 || kind == REFUSED_READ) begin
+            if (kind == TIMED_RESET) begin
+                timed         = 1'b1;
+                timed_either  = address[0];
+                timed_assert  = $itor($signed(data[15:0])) * TIMED_STEP_NS;
+                timed_release = $itor($signed(data[31:16])) * TIMED_STEP_NS;
+            end else if (kind == OUTCOME_READ) begin
+                // A write that its reset follows is lost with either pslverr,
+                // so the written value is due only after a reset that ended
+                // before the write and a pslverr of 0.
+                wait_line(line);
+                wait (core_reset_request == 0);
+                apb_access(1'b0, address, 32'd0, rdata, error, aborted, overlapped);
+                apb_accesses++;
+                progress_cycle = cycle;
+                outcome = (timed_either && timed_error === 1'b0) ? timed_data : data;
+                if (aborted || overlapped || error !== 1'b0)
+                    fail($sformatf("read of 0x%03h after a timed reset (event %0d) completed with pslverr %b%s",
+                                   address, index + 1, error, aborted ? " after an APB reset" : ""));
+                else if (rdata !== outcome)
+                    fail($sformatf("write of %h to 0x%03h completed with pslverr %b, and the register reads %h, expected %h (event %0d)",
+                                   timed_data, address, timed_error, rdata, outcome, index + 1));
+            end else if (kind == 4'd1 || kind == 4'd2 || kind == REFUSED_READ) begin
                 if (line != 0)
                     setup_done = 1'b1;
                 wait_line(line);
@@ -861,6 +926,8 @@ module dde_tb;
                 if (kind == REFUSED_READ && rst_n !== 1'b0)
                     fail($sformatf("refused read of 0x%03h (event %0d) cannot start, rst_n is not asserted",
                                    address, index + 1));
+                if (timed)
+                    place_timed_reset(timed_assert, timed_release);
                 apb_access(kind == 4'd1, address, data, rdata, error, aborted, overlapped);
                 apb_accesses++;
                 progress_cycle = cycle;
@@ -871,7 +938,18 @@ module dde_tb;
                                    kind == 4'd1 ? "write" : "read", address, rdata, index + 1));
 
                 mapped = (address[11:2] <= LAST_REGISTER / 4);
-                if (kind == REFUSED_READ) begin
+                if (timed) begin
+                    timed       = 1'b0;
+                    timed_error = error;
+                    timed_data  = data;
+                    note($sformatf("APB write of 0x%03h, rst_n from %0.2f to %0.2f ns after its setup edge: pslverr %b",
+                                   address, timed_assert, timed_release, error));
+                    if (aborted)
+                        fail($sformatf("APB write of 0x%03h (event %0d) met an APB reset", address, index + 1));
+                    else if (!timed_either && error !== 1'b1)
+                        fail($sformatf("APB write of 0x%03h, rst_n asserted %0.2f ns after its setup edge, completed with pslverr %b, expected 1 (event %0d)",
+                                       address, timed_assert, error, index + 1));
+                end else if (kind == REFUSED_READ) begin
                     if (aborted || error !== 1'b1)
                         fail($sformatf("refused read of 0x%03h (event %0d) completed with pslverr %b%s",
                                        address, index + 1, error, aborted ? " after an APB reset" : ""));

@@ -245,7 +245,10 @@ utl::info FLW 36 "Moved [centre_leaf_drivers $pclk_net] pclk leaf buffers to the
 
 # The lane view gives the lane's insertion as its clock pin's early and late
 # clock tree paths. The spine's registers are aimed at the lane pins'
-# arrival plus the middle of that range, at the slow corner.
+# arrival plus the middle of that range, at the slow corner, and links are
+# added until they are within 8 ps of it, about half a link's delay. The
+# flat skew sets the lanes' latest registers against the spine's earliest,
+# so a spine left 20 ps early costs that much of the skew.
 set view [open [format [lindex $block_views 1] slow]]
 set text [read $view]
 close $view
@@ -270,7 +273,7 @@ while 1 {
     set spine  [mean_arrival $spine_clock_pins]
     utl::info FLW 32 [format "Delay chain of %d: spine registers at %.1f ps, lane registers at %.1f ps." \
         [expr {$added + 1}] $spine $target]
-    if {$spine > $target - 20.0 || $added == 10} break
+    if {$spine > $target - 8.0 || $added == 10} break
     incr added
     set link [clock_net clk_delay_net_$added]
     [$chain_head findITerm A] disconnect

@@ -95,7 +95,8 @@ specification before the RTL was written.
 
 The table below lists what the runs and unit tests left open or showed to be
 marginal. W7 to W10 come from the first full pass (runs L5 and T7), W11 and W12 from
-the second, and W13 to W15 from the fourth (L9, T11 and the late change).
+the second, W13 to W15 from the fourth (L9, T11 and the late change),
+and W16 and W17 from core resets timed against single APB writes.
 
 .. table:: Known weaknesses
 
@@ -168,6 +169,21 @@ the second, and W13 to W15 from the fourth (L9, T11 and the late change).
                                                                                content, so on the release build with
                                                                                every source touched again make -n
                                                                                lists key checks only
+   W16   Up to release 1.1 the APB half tested the acknowledge before its      closed: the APB half trusts its view of
+         view of the core reset, and trusted a view sampled as its request     the core reset from one pclk edge after
+         rose. A write acknowledged just before ``rst_n`` (assertion 17.7 to   the request rose, and tests it ahead of
+         18.7 ns after the setup edge) completed without error and was then    the acknowledge. ``rst_core`` places
+         lost, and a write raised in the reset's last pclk cycle (release      ``rst_n`` at nine times against a
+         6.6 to 7.4 ns after the setup edge) ended with an error and took      write's setup edge, and fails on the
+         effect.                                                               release 1.1 crossing at six of them
+   W17   The timed resets of ``rst_core`` hold their meaning only at the       open; a one-off sweep simulation of the
+         default clock phase and the exact 8:1 ratio, and run after the        crossing over 25 phases, not kept in the
+         drain, not in mid-traffic. In RTL simulation an access sampled        repository, found no access that ended
+         8.8 ns or more before the release always ends with an error, so       with an error and an effect, or without
+         a bound of the reset's last pclk cycle would hold with one clk        an error and without it, and no hang.
+         cycle to spare, less than the synchronizers and the two clocks'       Section 4.1 of the interface
+         insertion delays can move.                                            specification states the bound as the
+                                                                               reset's last two pclk cycles
    ====  ====================================================================  ==========================================
 
 4 Review of the late change

@@ -245,17 +245,19 @@ utl::info FLW 36 "Moved [centre_leaf_drivers $pclk_net] pclk leaf buffers to the
 
 # The lane view gives the lane's insertion as its clock pin's early and late
 # clock tree paths. The spine's registers are aimed at the lane pins'
-# arrival plus the middle of that range, at the slow corner, and links are
-# added until they are within 8 ps of it, about half a link's delay. The
-# flat skew sets the lanes' latest registers against the spine's earliest,
-# so a spine left 20 ps early costs that much of the skew.
+# arrival plus the late path, at the slow corner, and links are added until
+# they are within 8 ps of it, about half a link's delay. Aimed at the middle
+# of the two paths, the spine's registers came out 27 ps ahead of the lanes'
+# in flat timing (run T13, mean late arrivals 471.8 and 499.0 ps), and the
+# flat skew, which sets the lanes' latest registers against the spine's
+# earliest, missed 100 ps by 4.5.
 set view [open [format [lindex $block_views 1] slow]]
 set text [read $view]
 close $view
 if {![regexp {pin\("clk"\)\s*\{.*?min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> early late]} {
     utl::error FLW 31 "The lane's slow view gives no clock tree path on clk."
 }
-set lane_insertion [expr {($early + $late) / 2.0}]
+set lane_insertion $late
 
 proc mean_arrival {pins} {
     set total 0.0

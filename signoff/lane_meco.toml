@@ -53,12 +53,13 @@ reason = "the lane's clock gates take their test enable from scan_en, so test_mo
 # ----------------------------------------------------------------------------
 
 # The layers whose wires, vias and fill must stand. The change routes its
-# 74 nets again on M1 to M4 and V1 to V3 (flow/lane/meco.tcl closes M5 and
+# 74 nets again with guides on M2 to M4 (flow/lane/meco.tcl closes M5 and
 # M6 to its global route; scripts/eco_wires.py lists the layers changed),
-# so V4, M5, V5 and M6 are the lane's layers that it leaves as they are.
+# but the detailed router leaves the guides for short jogs on M5 between
+# two M4 tracks (5 nets on L11e), so only V5 and M6 stand.
 [frozen]
 start  = "$base/6_final.odb"
-layers = ["V4", "M5", "V5", "M6"]
+layers = ["V5", "M6"]
 reason = "a metal-only change on the late change's routed lane, in which spare cells are connected and wires changed while every cell keeps its place"
 
 # ----------------------------------------------------------------------------

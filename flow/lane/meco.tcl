@@ -22,10 +22,13 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The change is routed on M2 to M4, so that M5, M6 and the vias between
-# them and M4 stand and their masks are not made again. The global route
-# gets no capacity on M5 and M6, so that the guides of the touched nets lie
-# below them, and the detailed route follows the guides. The layer range
+# The change is routed on M2 to M4 as far as the router allows, so that few
+# masks are made again. The global route gets no capacity on M5 and M6, so
+# that the guides of the touched nets lie below them. The detailed router
+# still leaves its guides for short jogs on M5 between two M4 tracks (5
+# nets on L11e), and neither a lower top layer for it (DRT-0415, and its own
+# layer option is refused as deprecated, DRT-0510) nor blockages on the
+# jogs (the same 5 nets jogged elsewhere) kept it off M5. The layer range
 # itself cannot be lowered: the global router refuses a top layer under the
 # SRAM pins on M4 (GRT-0029), and the detailed router one under the routed
 # nets (DRT-0415). Guides on M2 and M3 alone still changed M4 and M5 in a

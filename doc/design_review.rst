@@ -96,7 +96,8 @@ specification before the RTL was written.
 The table below lists what the runs and unit tests left open or showed to be
 marginal. W7 to W10 come from the first full pass (runs L5 and T7), W11 and W12 from
 the second, W13 to W15 from the fourth (L9, T11 and the late change),
-and W16 and W17 from core resets timed against single APB writes.
+W16 and W17 from core resets timed against single APB writes, and W18
+from the metal-only change made again on L11e.
 
 .. table:: Known weaknesses
 
@@ -184,6 +185,11 @@ and W16 and W17 from core resets timed against single APB writes.
          cycle to spare, less than the synchronizers and the two clocks'       Section 4.1 of the interface
          insertion delays can move.                                            specification states the bound as the
                                                                                reset's last two pclk cycles
+   W18   The metal-only change's detailed route leaves its guides on M2 to     open; ``lane_meco`` lists V5 and M6 as
+         M4 for short jogs on M5 (5 of 74 nets on L11e), so V4 and M5 change   standing. A lower layer range, the
+         as well and the change needs nine masks, two more than on L10e.       router's own layer option and blockages
+                                                                               on the jogs did not keep the route
+                                                                               below M5 (runs/README.rst, section 2.15)
    ====  ====================================================================  ==========================================
 
 4 Review of the late change

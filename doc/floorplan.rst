@@ -350,9 +350,10 @@ a BUFx24 at the centre (all SLVT). The centre net drives the four lanes'
 clock pins directly. The spine's registers hang below a chain of BUFx4
 delay buffers from the same net, and the tree builder builds the spine tree
 below that chain only. The flow adds one delay buffer at a time until the
-spine registers' mean arrival lies within 20 ps of the lane pins' arrival
-plus the lane's insertion, which it reads from the lane's slow view (the
-middle of its early and late clock tree paths). The queue SRAMs are hung on
+spine registers' mean arrival lies within 8 ps of the lane pins' arrival
+plus the lane's insertion, which it reads from the lane's slow view (its
+late clock tree path, since the estimate at that stage puts the spine's
+registers about 27 ps early, run T13). The queue SRAMs are hung on
 the spine tree as in the lane. The trunk's wires are routed on M4 to M7
 as the router chooses, since the router takes layer ranges only for all
 clock nets together.

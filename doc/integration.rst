@@ -12,12 +12,12 @@ Defect detection engine: integration notes
 The engine is handed off as two hardened levels. The lane (``dde_lane``) is
 one block, placed four times in the top (``dde_top``) around an east-west
 spine. Both are ASAP7 layouts at 800 MHz with every SRAM, scan chain,
-clock tree and spare cell in place. Release 1.1 hands off three builds of
-the lane on one top. The frozen views come from the lane run L10 and the
-top run T12, which was built on L10's views. The late change (run L10e) and
-the metal-only change on it (run L10m2) replace the lane only, and their top
-is T12's database with the changed lane's views (sections 8 and 9). The
-base that a later metal-only fix starts from is L10m2.
+clock tree and spare cell in place. Three builds of the lane are handed
+off on one top. The frozen views come from the lane run L11 and the top run
+T14, which was built on L11's views. The late change (run L11e) and the
+metal-only change on it (run L11m) replace the lane only, and their top is
+T14's database with the changed lane's views (sections 8 and 9). The base
+that a later metal-only fix starts from is L11m.
 
 All runs were made with the committed flow. Every lane output and chain
 end is driven by a ``BUFx12f`` placed beside its pin, and global route at
@@ -26,21 +26,24 @@ In the top, each ``pclk`` leaf buffer stands at the centre of its pins.
 Both levels carry spare cells in tied clusters (floorplan, section 12),
 which the flow keeps through every later stage.
 
-The sign-off command passes both levels with the release bars. Its run of
-L10 ended SIGNOFF PASS with 29 checks passed and none open (setup +33.2 ps,
-hold +3.5 ps). A run of T12 on L10's views ended SIGNOFF PASS with 29
-checks passed (setup +37.4 ps, hold +0.4 ps). Flat timing across both
-levels (scripts/flat_timing.sh) passes on T12 and L10, with setup +37.4 ps
-and hold +19.6 ps at the slow corner and setup +323.0 ps and hold +0.4 ps
-at the fast one, a latest clock arrival of 510.2 ps and a spread of 59.6
-ps. Every one of the 10 scan chains shifts on T12 and L10
-(scripts/scan_shift). The results of the late change and the metal-only
-change are given in sections 8 and 9.
+The sign-off command passes both levels. Its run of L11 ended SIGNOFF PASS
+with 28 checks passed and none open (setup +28.8 ps, hold +0.1 ps). A run
+of T14 on L11's views ended SIGNOFF PASS with 29 checks passed (setup +42.3
+ps, hold +1.2 ps). Both were record runs, in which the record check does
+not apply. Flat timing across both levels (scripts/flat_timing.sh) passes
+on T14 and L11, with setup +42.3 ps and hold +17.0 ps at the slow corner and
+setup +325.8 ps and hold +0.1 ps at the fast one, a latest clock arrival of
+521.2 ps and a skew of 82.3 ps. The lane's hold figures, in its own run
+and flat, are an SRAM address pin's hold check, which rests on the SRAM's
+typical view and is an estimate. Every one of the 10 scan chains shifts on
+T14 and L11 (scripts/scan_shift). The results of the late change and the
+metal-only change are given in sections 8 and 9.
 
 The figures of sections 2 to 7 that name L9 or T11 were measured on
-release 1.0 (commit 6b40942). The outlines, pins, port budgets, grids and
-clock structure are the same in release 1.1, and those figures were not
-measured again on L10 and T12 except where a section says so.
+release 1.0 (commit 6b40942). The outlines, pins, port budgets and grids
+are the same in L11 and T14, and the clock structure differs only in the
+spine's delay chain (section 4). Those figures were not measured again on
+L11 and T14 except where a section says so.
 
 2 Lane placement
 ================
@@ -148,9 +151,10 @@ last buffer (``clk_trunk_4``) drives four buffers of its own, ``clk_lane_0``
 to ``clk_lane_3`` (``BUFx16f_ASAP7_75t_SL``, flow/top/clock.tcl), and the
 head of the spine's delay chain. Each lane buffer is placed beside one
 lane's ``clk`` pin and drives that pin alone. The spine's registers hang
-below the delay chain, two ``BUFx4_ASAP7_75t_L`` in T11, which makes up for
-the lanes' insertion, so that their mean arrival lies with the lane
-registers'.
+below the delay chain, two ``BUFx4_ASAP7_75t_L`` in T11 and three in T14,
+which makes up for the lanes' insertion, so that their mean arrival lies
+with the lane registers' (within 3 ps at the slow corner in T14's flat
+timing).
 
 The lane was closed with ``clk`` driven by the constraints' driving cell
 (``BUFx4_ASAP7_75t_L``) from an ideal edge at 0 ps. The table below gives
@@ -363,19 +367,19 @@ L9f and T11 were made by ``RELEASE=1 make signoff`` at commit 6b40942,
 in which both levels of the late change passed sign-off. All 12 constraint checks
 passed on them in that run.
 
-In release 1.1 the late change's views come from L10e and T12. The late
-change's lane L10e passed sign-off with the release bars (30 checks, setup
-+33.0 ps, hold +3.5 ps), and ``make handoff-eco`` wrote its views with all
-12 constraint checks of each level passing. Flat timing passes on T12 with
-L10e (setup +37.4 ps, hold +0.4 ps at the fast corner, latest arrival 511.0
-ps, spread 60.3 ps), and every scan chain shifts.
+The late change's views now come from L11e and T14. The late change's lane
+L11e passed sign-off (29 checks in a record run, setup +28.5 ps, hold +0.2
+ps), and ``make handoff-eco`` wrote its views with all 12 constraint checks
+of each level passing. Flat timing passes on T14 with L11e (setup +42.3 ps, hold +0.2 ps at the fast corner, latest arrival 523.1 ps,
+skew 84.2 ps),
+and every scan chain shifts.
 
 9 Views after the metal-only change
 ===================================
 
 ``make handoff-meco`` writes build/handoff/meco/lane and
 build/handoff/meco/top in the same way from the metal-only build
-(``HANDOFF_MECO_LANE``, build/meco/flow/lane, run L10m2). This is the
+(``HANDOFF_MECO_LANE``, build/meco/flow/lane, run L11m). This is the
 release's lane for a design that takes the inclusive threshold
 (specification, section 12). Against the late change's views, an
 integrator receives the following.
@@ -383,29 +387,28 @@ integrator receives the following.
 .. table:: What the metal-only change alters in the hand-off
 
    ===========================  ================================================
-   View                         Change against the late change's (L10e)
+   View                         Change against the late change's (L11e)
    ===========================  ================================================
-   GDS                          wires and vias of 74 nets on M1 to M4 and V1 to
-                                V3. Cells, fill, V4, M5, V5 and M6 are
-                                unchanged
+   GDS                          wires and vias of 76 nets on M1 to M5 and V1 to
+                                V4. Cells, fill, V5 and M6 are unchanged
    Netlists                     17 spare cells connected (14 inverters, 3
                                 NOR2), one pin of an AO21 tied to a spare tie
                                 cell, 74 pins of the peak test moved between
                                 the score and threshold registers
    LEF                          unchanged: outline, pins, obstructions and
-                                supply pins are those of L10e
+                                supply pins are those of L11e
    Liberty, SPEF                written again, since the touched nets' loads and
                                 wires changed
    Constraints, port budgets    unchanged
-   Top                          T12's database, timed on L10m2's views and
-                                streamed with L10m2's layout
+   Top                          T14's database, timed on L11m's views and
+                                streamed with L11m's layout
    ===========================  ================================================
 
 Because the outline, pins and supply pins stand, the top's routing and
 grid stand too, and only the lane's own layout inside the top's GDS
-changes. L10m2 passed sign-off with the release bars (31 checks, setup
-+34.8 ps, hold +3.5 ps) against L10e's routed database as its frozen
-start, with placement and every base layer unchanged and V4, M5, V5 and
-M6 held, so that a fab remakes the masks of M1 to M4 and V1 to V3 only.
-Flat timing and scan shift pass on T12 with L10m2 as well (runs/README.rst,
-section 2.14).
+changes. L11m passed sign-off (30 checks in a record run, the four
+faults among them, setup +27.2 ps, hold +0.2 ps) against L11e's routed database as its frozen
+start, with placement and every base layer unchanged and V5 and M6 held,
+so that a fab remakes the masks of M1 to M5 and V1 to V4 only.
+Flat timing and scan shift pass on T14 with L11m as well (runs/README.rst,
+section 2.15).

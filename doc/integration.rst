@@ -369,10 +369,10 @@ passed on them in that run.
 
 The late change's views now come from L11e and T14. The late change's lane
 L11e passed sign-off (29 checks in a record run, setup +28.5 ps, hold +0.2
-ps), and ``make handoff-eco`` wrote its views with all 12 constraint checks
-of each level passing. Flat timing passes on T14 with L11e (setup +42.3 ps, hold +0.2 ps at the fast corner, latest arrival 523.1 ps,
-skew 84.2 ps),
-and every scan chain shifts.
+ps (est.)), and ``make handoff-eco`` wrote its views with all 12
+constraint checks of each level passing. Flat timing passes on T14 with L11e (setup +42.3
+ps, hold +0.2 ps (est.) at the fast corner, latest arrival 523.1 ps, skew
+84.2 ps), and every scan chain shifts.
 
 9 Views after the metal-only change
 ===================================
@@ -407,8 +407,8 @@ integrator receives the following.
 Because the outline, pins and supply pins stand, the top's routing and
 grid stand too, and only the lane's own layout inside the top's GDS
 changes. L11m passed sign-off (30 checks in a record run, the four
-faults among them, setup +27.2 ps, hold +0.2 ps) against L11e's routed database as its frozen
-start, with placement and every base layer unchanged and V5 and M6 held,
+faults among them, setup +27.2 ps, hold +0.2 ps (est.)) against L11e's
+routed database as its frozen start, with placement and every base layer unchanged and V5 and M6 held,
 so that a fab remakes the masks of M1 to M5 and V1 to V4 only.
 Flat timing and scan shift pass on T14 with L11m as well (runs/README.rst,
 section 2.15).

@@ -249,10 +249,10 @@ reset, so they are stable for as long as the core can sample them.
   happens. The core never sees a request that was not made.
 * ``rst_n`` alone during an access: after its reset the core half answers a
   request that it did not see start with an error, and performs nothing. The
-  APB half also completes with ``apb_pslverr`` = 1 every access whose
-  request was raised before or during a core reset that it sees. An access
-  that ends with ``apb_pslverr`` = 1 performs nothing, except a write that
-  the core had finished before the reset, which may stand.
+  APB half also completes with ``apb_pslverr`` = 1 the accesses that meet a
+  core reset, as timed below. An access that ends with ``apb_pslverr`` = 1
+  performs nothing, except a write that the core had finished before the
+  reset, which may stand.
 * An access in the first cycle after either reset ends is carried out
   normally.
 

@@ -57,7 +57,7 @@
       "+case=clamp_singular",
       "+case=saturated",
       "+case=queue_full +drops +seed=3",
-      "+case=ff_load",
+      "+case=ff_load +pclk_ns=10.03",
       "+case=rst_core",
       "+case=rst_apb +pclk_phase_ns=7.9",
       "+case=rst_both +pclk_ns=13.7",

@@ -96,8 +96,9 @@ specification before the RTL was written.
 The table below lists what the runs and unit tests left open or showed to be
 marginal. W7 to W10 come from the first full pass (runs L5 and T7), W11 and W12 from
 the second, W13 to W15 from the fourth (L9, T11 and the late change),
-W16 and W17 from core resets timed against single APB writes, and W18
-from the metal-only change made again on L11e.
+W16 and W17 from core resets timed against single APB writes, W18
+from the metal-only change made again on L11e, and W19 from a fault of the
+table write that every run passed.
 
 .. table:: Known weaknesses
 
@@ -190,6 +191,16 @@ from the metal-only change made again on L11e.
          as well and the change needs nine masks, two more than on L10e.       router's own layer option and blockages
                                                                                on the jogs did not keep the route
                                                                                below M5 (runs/README.rst, section 2.15)
+   W19   With pclk at exactly eight clk cycles and one phase, the table write  closed for the three testbenches:
+         requests of ``ff_load`` reached each lane in the phase of the slot    ``ff_load`` runs with pclk at 10.03 ns,
+         toggle in which slot B comes next (all but one of 345 in lane 0, and  and ``replace_reference`` of the late
+         that one met no frame read). A lane whose write does not wait for     change's and the metal-only change's
+         slot B (``table_pending | slot`` for ``table_pending & slot``) then   testbenches at 10.03 ns with its phase of
+         gave the same words, and the frozen, late change's and metal-only     7.9 ns, so that the requests reach the
+         testbenches passed it in every run.                                   lanes in both phases. Each fails on that
+                                                                               fault at the top's ports (runs, surviving
+                                                                               mutants record, section 2). The other
+                                                                               cases keep the exact ratio (W17)
    ====  ====================================================================  ==========================================
 
 4 Review of the late change

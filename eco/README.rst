@@ -68,7 +68,8 @@ below gives where each frozen case's stimulus stands in them.
                        lane 2
    ``rst_core``        ``replace_reset``, the same resets, writes and reads
    ``rst_apb``         ``replace_reference``, the same ``presetn`` pulses
-                       and pclk phase
+                       and pclk phase, with pclk at 10.03 ns as in
+                       ``ff_load``
    ``rst_both``        ``rst_both``
    ``config_change``   ``config_change``
    ``boundaries``      ``boundaries``

@@ -85,7 +85,7 @@
 +    "plusargs": [
 +      "+case=replace_workload +cases=build/eco/src/tests/cases",
 +      "+case=replace_stack_end +cases=build/eco/src/tests/cases",
-+      "+case=replace_reference +pclk_phase_ns=7.9 +cases=build/eco/src/tests/cases",
++      "+case=replace_reference +pclk_phase_ns=7.9 +pclk_ns=10.03 +cases=build/eco/src/tests/cases",
 +      "+case=replace_overlap +cases=build/eco/src/tests/cases",
 +      "+case=replace_reset +cases=build/eco/src/tests/cases",
 +      "+case=replace_stack_lengths +cases=build/eco/src/tests/cases",
@@ -187,7 +187,7 @@
 +    "plusargs": [
 +      "+case=replace_workload +cases=build/eco/src/tests/cases",
 +      "+case=replace_stack_end +cases=build/eco/src/tests/cases",
-+      "+case=replace_reference +pclk_phase_ns=7.9 +cases=build/eco/src/tests/cases",
++      "+case=replace_reference +pclk_phase_ns=7.9 +pclk_ns=10.03 +cases=build/eco/src/tests/cases",
 +      "+case=replace_overlap +cases=build/eco/src/tests/cases",
 +      "+case=replace_reset +cases=build/eco/src/tests/cases",
 +      "+case=replace_stack_lengths +cases=build/eco/src/tests/cases",

@@ -416,9 +416,9 @@ def case_ff_load():
 
     # Lane 0 words rewritten with their own content while frames stream in.
     # The table is unchanged, so the stack stays exact, and every write must
-    # keep to its own slot without costing a frame read. Gaps in tap_valid
-    # move the writes against the pixel words, because pclk is exactly
-    # eight clk cycles here.
+    # wait for slot B without costing a frame read. The run's pclk of
+    # 10.03 ns brings the writes to the lane in both phases of the slot
+    # toggle, and gaps in tap_valid move them against the pixel words.
     same_line = case.line + 600
     case.load_table(table[SAME_START:SAME_START + SAME_WORDS], 0b0001, SAME_START, same_line)
     for scene in scenes[3:]:

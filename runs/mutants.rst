@@ -38,8 +38,8 @@ reveal stays a survivor. "Equivalent in the top" means that no input
 sequence at the top's ports changes an output, while the proof at the
 lane's ports, or the unbounded proof of a deep pipeline, does not close.
 
-2 Test for the killed mutant
-============================
+2 Tests for faults of the table write
+=====================================
 
 With mutant 101 a flat-field table write takes slot A of ``u_ff``, which
 the frame reads use. The read of that cycle is lost and the prefetch takes
@@ -47,17 +47,50 @@ the old word of the written address, so four pixels are corrected with the
 wrong gain. The frozen cases load lane 0's table only before the first
 frame, and the reload of lane 2 during a stack is free, so no run saw it.
 
-``ff_load`` now writes 64 words of lane 0's table again with their own
-content during its last stack. The table does not change, so the model
+``ff_load`` therefore writes 64 words of lane 0's table again with their
+own content during its last stack. The table does not change, so the model
 keeps the stack exact (the interface specification, section 6, lets a frame
-in flight see either word). pclk is exactly eight clk cycles in this run,
-which held every write at the same phase of the pixel words, where the
-prefetch is full. ``tap_valid`` gaps of 2% in that stack move the writes
-against the frame reads: 33 of the 64 writes met a read in a scratch copy
-with the mutant applied by hand, and the run fails at cycle 67,964 on a
-lane 1 candidate (``expected 40d4010001762075 ... received
-40d4010001772073``), since the wrong pixels move the registration of every
-lane.
+in flight see either word). ``tap_valid`` gaps of 2% in that stack move the
+writes against the frame reads.
+
+The fault ``table_pending | slot`` for ``table_pending & slot`` (line 162
+of rtl/dde_lane.v, outside the draw) lets a write go in the first cycle after
+its request, in either slot, and writes the held word again in every slot B.
+While ``ff_load`` ran pclk at exactly eight clk cycles, every request
+reached the lane in the phase of the slot toggle in which slot B comes next,
+so the write still took slot B and no output changed. ``ff_load`` now runs
+with ``+pclk_ns=10.03``. The pclk edges then move by one clk cycle against
+clk about every 42 pclk cycles, and the requests reach the lane in both
+phases. The table below gives the top-level run of ``ff_load`` from a start
+of all ones on scratch copies of the RTL with each fault applied by hand,
+and the writes that met a frame read of lane 0, as counted by a monitor
+bound into the lane of the scratch build. The run stops at its fifth error.
+
+.. table:: ``ff_load`` with each fault of the table write
+
+   ==========================  ===================================  ===================================
+   RTL                         pclk 10.00 ns                        pclk 10.03 ns
+   ==========================  ===================================  ===================================
+   as frozen                   pass, no write meets a read          pass, no write meets a read
+   mutant 101 (``~slot``)      fails at cycle 67,964, 33 writes     fails at cycle 68,070, 33 writes
+                               meet a read                          meet a read
+   ``table_pending | slot``    pass, no write meets a read          fails at cycle 68,070, 19 writes
+                                                                    meet a read
+   ==========================  ===================================  ===================================
+
+Both faults fail first on a lane 1 candidate, since the wrong pixels of
+lane 0 move the registration of every lane:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 68070: stack 3 lane 1: expected 40d4010001762075 (expect.hex line 64), received 40d401000173206a
+
+The late change's and the metal-only change's testbenches carry the same
+rewrite in ``replace_reference``, which now runs with ``+pclk_phase_ns=7.9
++pclk_ns=10.03``. With ``table_pending | slot`` in the patched copies, each
+testbench passed all twelve runs at the exact ratio, and now fails
+``replace_reference`` at cycle 92,652 on a lane 0 candidate of stack 6
+(``expected 4180e20000df1f30 ... received 4180e20000e11f30``).
 
 3 Equivalent mutants
 ====================
@@ -213,25 +246,28 @@ during the reset, and the proof starts from zeros, so neither reaches it.
 =========
 
 The table below gives the catch of each run. The release figures are those
-of the last full runs. The new figures come from ``signoff run
-signoff/lane.toml --only lock,design,bench,coverage,mutants -j 2 --out
-build/so_lane_mut`` and the same for ``signoff/top.toml`` (out
-build/so_top_mut), run side by side, and after ``make eco-src``, ``signoff
-run signoff/top_eco.toml --only lock,design,bench,mutants -j 2 --out
-build/so_top_eco_mut``.
+of the last full runs. The other figures come from runs with ``ff_load``
+and ``replace_reference`` at pclk 10.03 ns, made side by side:
+``signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants
+-j 4 --out build/so/lane``, the same for ``signoff/top.toml`` (out
+build/so/top), and after ``make eco-src`` and ``make meco-src``, ``signoff
+run signoff/top_eco.toml --only lock,design,bench,mutants -j 3 --out
+build/so/top_eco`` and the same for ``signoff/top_meco.toml`` (out
+build/so/top_meco).
 
-.. table:: Mutant catch before and after
+.. table:: Mutant catch of the release runs and at pclk 10.03 ns
 
-   =======  ==================  ==================  ==================  ==================
-   Level    All, release        All, now            Control, release    Control, now
-   =======  ==================  ==================  ==================  ==================
-   lane     28 of 30 (93.3%)    28 of 30 (93.3%)    18 of 20 (90%)      19 of 20 (95%)
-   top      26 of 30 (86.7%)    26 of 30 (86.7%)    20 of 20 (100%)     20 of 20 (100%)
-   top_eco  26 of 30 (86.7%)    26 of 30 (86.7%)    20 of 20 (100%)     20 of 20 (100%)
-   =======  ==================  ==================  ==================  ==================
+   ========  ==================  ==================  ==================  ==================
+   Level     All, release        All, 10.03 ns       Control, release    Control, 10.03 ns
+   ========  ==================  ==================  ==================  ==================
+   lane      28 of 30 (93.3%)    28 of 30 (93.3%)    18 of 20 (90%)      19 of 20 (95%)
+   top       26 of 30 (86.7%)    26 of 30 (86.7%)    20 of 20 (100%)     20 of 20 (100%)
+   top_eco   26 of 30 (86.7%)    26 of 30 (86.7%)    20 of 20 (100%)     20 of 20 (100%)
+   top_meco  four survivors      26 of 30 (86.7%)    \-                  20 of 20 (100%)
+   ========  ==================  ==================  ==================  ==================
 
-At both levels every mutant caught in the release run is caught again, and
-mutant 101 is caught by ``ff_load``. The top's four survivors remain, since
-they are equivalent, and the late change's run leaves the same four. The
-testbench runs took 5.4 s of simulation in all at each frozen level and
-5.9 s on the patched copy, against the bench budget of 40 s.
+The survivors are the same mutants as in the release runs (lane 3, 33 and
+92, top 4, 22, 27 and 29), and mutant 101 is caught by ``ff_load``
+(``case=ff_load,pclk_ns=10.03`` in the lane's mutants.csv). The late
+change's and metal-only change's runs leave the same four as the top. The
+record run of ``top_meco`` lists those four survivors and no count.
